@@ -1,0 +1,292 @@
+// ----------------------------------------------------------------
+// rauma_lane_front.sv
+// Ungated lane front and clock-gate enable
+// ----------------------------------------------------------------
+
+module rauma_lane_front (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        frame_start,
+  // descriptor port (internal interface: sequencer to lane)
+  input  logic        desc_valid,
+  input  logic [2:0]  desc_track,
+  input  logic        desc_mute,
+  input  logic [7:0]  desc_base,
+  input  logic [7:0]  desc_taps,
+  input  logic [25:0] desc_x0,
+  input  logic [18:0] desc_dx,
+  input  logic [16:0] desc_gain,
+  // registered descriptor towards the gated core (consumed by the core in the cycle it is valid)
+  output logic        dq_valid,
+  output logic [2:0]  dq_track,
+  output logic        dq_mute,
+  output logic [7:0]  dq_base,
+  output logic [7:0]  dq_taps,
+  output logic [25:0] dq_x0,
+  output logic [18:0] dq_dx,
+  output logic [16:0] dq_gain,
+  // fill write port (internal interface: fetch predictor to lane)
+  input  logic        fill_wr_valid,
+  input  logic [9:0]  fill_wr_addr,
+  input  logic [63:0] fill_wr_data,
+  output logic        fill_wr_ready,
+  // fill queue head towards the core
+  output logic        fq_valid,
+  output logic [9:0]  fq_addr,
+  output logic [47:0] fq_data,
+  input  logic        fq_take,          // combinational from the core: the waiting word is taken this cycle
+  // kernel host port
+  input  logic        kw_valid,
+  input  logic [7:0]  kw_addr,
+  input  logic [63:0] kw_data,
+  input  logic        kr_valid,
+  input  logic [7:0]  kr_addr,
+  // kernel request towards the core; kq_data drives the kernel macro's A_DIN directly
+  output logic        kq_pend,
+  output logic        kq_write,
+  output logic [7:0]  kq_addr,
+  output logic [63:0] kq_data,
+  input  logic        kq_take,
+  // events from the gated core
+  input  logic        core_result_valid,
+  input  logic        core_tap_retire,
+  // memory BIST enable (broadcast from the BIST controller)
+  input  logic        bist_en,
+  // status
+  output logic        lane_busy,
+  output logic [15:0] lane_cycles,
+  // clock gate enable
+  output logic        gate_enable
+);
+
+  localparam logic [2:0] TAIL_CYCLES = 3'd7;
+
+  // ---------------------------------------------------------------- descriptor input register
+  logic        dv_q;
+  logic [2:0]  dtrack_q;
+  logic        dmute_q;
+  logic [7:0]  dbase_q;
+  logic [7:0]  dtaps_q;
+  logic [25:0] dx0_q;
+  logic [18:0] ddx_q;
+  logic [16:0] dgain_q;
+
+  // The payload is loaded every cycle (no hold): the core only looks at it while dv_q is high.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dv_q <= 1'b0;
+      dtrack_q <= '0;
+      dmute_q <= 1'b0;
+      dbase_q <= '0;
+      dtaps_q <= '0;
+      dx0_q <= '0;
+      ddx_q <= '0;
+      dgain_q <= '0;
+    end else begin
+      dv_q <= desc_valid;
+      dtrack_q <= desc_track;
+      dmute_q <= desc_mute;
+      dbase_q <= desc_base;
+      dtaps_q <= desc_taps;
+      dx0_q <= desc_x0;
+      ddx_q <= desc_dx;
+      dgain_q <= desc_gain;
+    end
+  end
+
+  assign dq_valid = dv_q;
+  assign dq_track = dtrack_q;
+  assign dq_mute = dmute_q;
+  assign dq_base = dbase_q;
+  assign dq_taps = dtaps_q;
+  assign dq_x0 = dx0_q;
+  assign dq_dx = ddx_q;
+  assign dq_gain = dgain_q;
+
+  // ---------------------------------------------------------------- outstanding descriptors
+  // Incremented for every accepted descriptor, decremented for every result the core reports.
+  logic [3:0] dcnt_q;
+  logic [3:0] dcnt_next;
+  logic       busy_q;
+
+  always_comb begin
+    dcnt_next = dcnt_q;
+    if (desc_valid && !core_result_valid) begin
+      dcnt_next = dcnt_q + 4'd1;
+    end else if (!desc_valid && core_result_valid) begin
+      dcnt_next = dcnt_q - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcnt_q <= '0;
+      busy_q <= 1'b0;
+    end else begin
+      dcnt_q <= dcnt_next;
+      busy_q <= (dcnt_next != 4'd0);
+    end
+  end
+
+  assign lane_busy = busy_q;
+
+  // ---------------------------------------------------------------- fill word register
+  // One word waits here until the core writes it into the sample cache (in a cycle without a sample read).
+  // Only the 48 meaningful bits of a word are kept (bits [31:24] and [63:56] are written as 0). A new word
+  // is accepted in the cycle the waiting one is taken, so words go in at one a cycle while the lane is idle.
+  logic        fv_q;
+  logic [9:0]  faddr_q;
+  logic [47:0] fdata_q;
+  logic        fpush;
+  logic        fclk;
+
+  assign fill_wr_ready = !fv_q || fq_take;
+  assign fpush = fill_wr_valid && fill_wr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fv_q <= 1'b0;
+    end else begin
+      if (fpush) begin
+        fv_q <= 1'b1;
+      end else if (fq_take) begin
+        fv_q <= 1'b0;
+      end
+    end
+  end
+
+  // The word register is written through a clock gate (enable = a word is accepted) instead of hold
+  // multiplexers. In test mode the gate is open and the register loads every cycle.
+  rauma_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fpush),
+    .test_enable (test_mode),
+    .gclk        (fclk)
+  );
+
+  always_ff @(posedge fclk or negedge rst_n) begin
+    if (!rst_n) begin
+      faddr_q <= '0;
+      fdata_q <= '0;
+    end else begin
+      faddr_q <= fill_wr_addr;
+      fdata_q <= {fill_wr_data[55:32], fill_wr_data[23:0]};
+    end
+  end
+
+  assign fq_valid = fv_q;
+  assign fq_addr = faddr_q;
+  assign fq_data = fdata_q;
+
+  // ---------------------------------------------------------------- kernel host request
+  // Held until the core takes it (the core takes it in the first cycle it has no tap to issue).
+  // kq_data is held until the next request and drives the macro's A_DIN: requests come at most
+  // every second cycle (the host port is a handshake of many cycles).
+  logic        kpend_q;
+  logic        kwrite_q;
+  logic [7:0]  kaddr_q;
+  logic [63:0] kdata_q;
+  logic        kclk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kpend_q <= 1'b0;
+      kwrite_q <= 1'b0;
+      kaddr_q <= '0;
+    end else begin
+      if (kw_valid) begin
+        kpend_q <= 1'b1;
+        kwrite_q <= 1'b1;
+        kaddr_q <= kw_addr;
+      end else if (kr_valid) begin
+        kpend_q <= 1'b1;
+        kwrite_q <= 1'b0;
+        kaddr_q <= kr_addr;
+      end else if (kq_take) begin
+        kpend_q <= 1'b0;
+      end
+    end
+  end
+
+  // The write data register is written through a clock gate (enable = kw_valid).
+  rauma_clock_gate u_kdata_gate (
+    .clk         (clk),
+    .enable      (kw_valid),
+    .test_enable (test_mode),
+    .gclk        (kclk)
+  );
+
+  always_ff @(posedge kclk or negedge rst_n) begin
+    if (!rst_n) begin
+      kdata_q <= '0;
+    end else begin
+      kdata_q <= kw_data;
+    end
+  end
+
+  assign kq_pend = kpend_q;
+  assign kq_write = kwrite_q;
+  assign kq_addr = kaddr_q;
+  assign kq_data = kdata_q;
+
+  // ---------------------------------------------------------------- lane_cycles
+  // run_q counts the cycles since the frame's first tap retired; lane_cycles takes run_q + 1 at every
+  // tap retirement, so after the frame's last tap it holds first-to-last tap, inclusive.
+  logic        fr_any_q;
+  logic [15:0] run_q;
+  logic [15:0] cyc_q;
+  logic [15:0] run_inc;
+  logic        first_tap;
+
+  assign run_inc = (run_q == 16'hFFFF) ? run_q : (run_q + 16'd1);
+  assign first_tap = core_tap_retire && (!fr_any_q || frame_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fr_any_q <= 1'b0;
+      run_q <= '0;
+      cyc_q <= '0;
+    end else begin
+      if (first_tap) begin
+        fr_any_q <= 1'b1;
+        run_q <= 16'd1;
+        cyc_q <= 16'd1;
+      end else if (frame_start) begin
+        fr_any_q <= 1'b0;
+        run_q <= '0;
+      end else if (fr_any_q) begin
+        run_q <= run_inc;
+        if (core_tap_retire) begin
+          cyc_q <= run_inc;
+        end
+      end
+    end
+  end
+
+  assign lane_cycles = cyc_q;
+
+  // ---------------------------------------------------------------- clock gate enable
+  // Triggers: work outstanding, fill words queued, kernel access pending, BIST. The tail keeps the gated
+  // clock running a few cycles after the last trigger so that the core's macro accesses complete and its
+  // single-cycle pulses (fill_done, kr_done, macro enables) return to 0 before the clock stops.
+  logic       trigger;
+  logic [2:0] tail_q;
+
+  assign trigger = busy_q || fv_q || kpend_q || bist_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_q <= '0;
+    end else begin
+      if (trigger) begin
+        tail_q <= TAIL_CYCLES;
+      end else if (tail_q != 3'd0) begin
+        tail_q <= tail_q - 3'd1;
+      end
+    end
+  end
+
+  assign gate_enable = trigger || (tail_q != 3'd0);
+
+endmodule

@@ -1,0 +1,114 @@
+{
+  "top": "rauma_src",
+  "files": [
+    "rtl/rauma_sync.sv",
+    "rtl/rauma_reset_sync.sv",
+    "rtl/rauma_clock_gate.sv",
+    "rtl/rauma_bist_collar.sv",
+    "rtl/rauma_sram_64x64.sv",
+    "rtl/rauma_sram_256x64.sv",
+    "rtl/rauma_sram_1024x64.sv",
+    "rtl/rauma_seq_staging.sv",
+    "rtl/rauma_sequencer.sv",
+    "rtl/rauma_fetch.sv",
+    "rtl/rauma_lane_queue.sv",
+    "rtl/rauma_lane_mac.sv",
+    "rtl/rauma_lane_core.sv",
+    "rtl/rauma_lane_front.sv",
+    "rtl/rauma_lane.sv",
+    "rtl/rauma_gather.sv",
+    "rtl/rauma_enable_monitor.sv",
+    "rtl/rauma_core_port.sv",
+    "rtl/rauma_regfile.sv",
+    "rtl/rauma_tap.sv",
+    "rtl/rauma_mbist.sv",
+    "rtl/rauma_src.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.259,
+      "target_ns": 9.259
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 18.518,
+      "target_ns": 18.518
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rauma_tb",
+    "files": [
+      "tb/rauma_sample_pkg.sv",
+      "tb/rauma_scoreboard.sv",
+      "tb/rauma_fabric.sv",
+      "tb/rauma_axil_master.sv",
+      "tb/rauma_tap_driver.sv",
+      "tb/rauma_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/kernel_segments.hex",
+      "tb/model_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=ramps",
+      "+test=locate",
+      "+test=staging",
+      "+test=kernel",
+      "+test=fills",
+      "+test=strobe",
+      "+test=resets",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rauma_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -79,15 +79,16 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=ramps",
-      "+test=locate",
+      "+test=motion",
       "+test=staging",
       "+test=kernel",
       "+test=fills",
-      "+test=strobe",
-      "+test=resets",
-      "+test=mbist"
-    ]
+      "+test=resets"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/rauma_model.py",

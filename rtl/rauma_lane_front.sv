@@ -179,6 +179,31 @@ module rauma_lane_front (
   assign fq_addr = faddr_q;
   assign fq_data = fdata_q;
 
+  // ---------------------------------------------------------------- kernel host input register
+  // The kernel port comes from the core port across the die, so it gets a whole cycle of wire here
+  // and reaches the kernel request one cycle later. Loaded every cycle (no hold).
+  logic        kernel_write_valid_q;
+  logic [7:0]  kernel_write_address_q;
+  logic [63:0] kernel_write_data_q;
+  logic        kernel_read_valid_q;
+  logic [7:0]  kernel_read_address_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_write_valid_q <= 1'b0;
+      kernel_write_address_q <= '0;
+      kernel_write_data_q <= '0;
+      kernel_read_valid_q <= 1'b0;
+      kernel_read_address_q <= '0;
+    end else begin
+      kernel_write_valid_q <= kw_valid;
+      kernel_write_address_q <= kw_addr;
+      kernel_write_data_q <= kw_data;
+      kernel_read_valid_q <= kr_valid;
+      kernel_read_address_q <= kr_addr;
+    end
+  end
+
   // ---------------------------------------------------------------- kernel host request
   // Held until the core takes it (the core takes it in the first cycle it has no tap to issue).
   // kq_data is held until the next request and drives the macro's A_DIN: requests come at most
@@ -195,24 +220,24 @@ module rauma_lane_front (
       kwrite_q <= 1'b0;
       kaddr_q <= '0;
     end else begin
-      if (kw_valid) begin
+      if (kernel_write_valid_q) begin
         kpend_q <= 1'b1;
         kwrite_q <= 1'b1;
-        kaddr_q <= kw_addr;
-      end else if (kr_valid) begin
+        kaddr_q <= kernel_write_address_q;
+      end else if (kernel_read_valid_q) begin
         kpend_q <= 1'b1;
         kwrite_q <= 1'b0;
-        kaddr_q <= kr_addr;
+        kaddr_q <= kernel_read_address_q;
       end else if (kq_take) begin
         kpend_q <= 1'b0;
       end
     end
   end
 
-  // The write data register is written through a clock gate (enable = kw_valid).
+  // The write data register is written through a clock gate (enable = kernel_write_valid_q).
   rauma_clock_gate u_kdata_gate (
     .clk         (clk),
-    .enable      (kw_valid),
+    .enable      (kernel_write_valid_q),
     .test_enable (test_mode),
     .gclk        (kclk)
   );
@@ -221,7 +246,7 @@ module rauma_lane_front (
     if (!rst_n) begin
       kdata_q <= '0;
     end else begin
-      kdata_q <= kw_data;
+      kdata_q <= kernel_write_data_q;
     end
   end
 

@@ -246,38 +246,44 @@ module rauma_lane_mac (
   // ---------------------------------------------------------------- stage G: accumulate
   logic signed [47:0] prod_q;
   logic               g_valid_q;
-  logic               g_first_q;
   logic               g_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prod_q <= '0;
       g_valid_q <= 1'b0;
-      g_first_q <= 1'b0;
       g_last_q <= 1'b0;
     end else begin
       prod_q <= prod;
       g_valid_q <= f_valid_q;
-      g_first_q <= f_first_q;
       g_last_q <= f_last_q;
     end
   end
 
   assign tap_retire = g_valid_q;
 
-  logic [47:0] acc_q;
-  logic        acc_done_q;
+  // The first-tap select is taken off the add: the addend register holds
+  // the sum, or 0 when the next tap (now in F) is a track's first, so the
+  // 48-bit add only sees flops. The gain reads bits [47:14] of acc_q only.
+  logic [47:14] acc_q;
+  logic [47:0]  accumulator_addend_q;
+  logic [47:0]  accumulator_sum;
+  logic         acc_done_q;
+
+  assign accumulator_sum = accumulator_addend_q + prod_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_q <= '0;
+      accumulator_addend_q <= '0;
       acc_done_q <= 1'b0;
     end else begin
       // Not held between taps: only its value in the cycle after a track's last tap is used.
-      if (g_first_q) begin
-        acc_q <= prod_q;
+      acc_q <= accumulator_sum[47:14];
+      if (f_first_q) begin
+        accumulator_addend_q <= '0;
       end else begin
-        acc_q <= acc_q + prod_q;
+        accumulator_addend_q <= accumulator_sum;
       end
       acc_done_q <= g_valid_q && g_last_q;
     end
@@ -289,8 +295,12 @@ module rauma_lane_mac (
   // at least 24 taps, which the tap count of 48 to 192 guarantees.
   // p starts at 2^23 (the rounding constant) and holds floor((2^23 + y * (g mod 2^k)) / 2^k) after k steps;
   // after 17 steps p = floor((z + 2^23) / 2^17), so out = floor((z + 2^23) / 2^24) = floor(p / 2^7).
+  // The gain bit of each step is applied one cycle ahead: gain_addend_q is
+  // y when the step's gain bit is 1 and 0 otherwise, and gain_rest_q holds
+  // the gain bits of the steps after it.
   logic signed [33:0] y_q;
-  logic [16:0]        g_sh_q;
+  logic [15:0]        gain_rest_q;
+  logic signed [34:0] gain_addend_q;
   logic signed [34:0] p_q;
   logic [4:0]         mcnt_q;
   logic               mbusy_q;
@@ -298,12 +308,13 @@ module rauma_lane_mac (
   logic [2:0]         mtrk_q;
   logic signed [34:0] p_sum;
 
-  assign p_sum = p_q + (g_sh_q[0] ? 35'(y_q) : 35'sd0);
+  assign p_sum = p_q + gain_addend_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_q <= '0;
-      g_sh_q <= '0;
+      gain_rest_q <= '0;
+      gain_addend_q <= '0;
       p_q <= '0;
       mcnt_q <= '0;
       mbusy_q <= 1'b0;
@@ -313,7 +324,8 @@ module rauma_lane_mac (
       mdone_q <= 1'b0;
       if (acc_done_q) begin
         y_q <= acc_q[47:14];
-        g_sh_q <= fin_gain;
+        gain_rest_q <= fin_gain[16:1];
+        gain_addend_q <= fin_gain[0] ? 35'($signed(acc_q[47:14])) : 35'sd0;
         p_q <= 35'sd8388608;
         mcnt_q <= 5'd16;
         mbusy_q <= 1'b1;
@@ -321,7 +333,8 @@ module rauma_lane_mac (
       end else begin
         // p and g step on after the 17th step; only p in the cycle of mdone_q is used.
         p_q <= p_sum >>> 1;
-        g_sh_q <= g_sh_q >> 1;
+        gain_rest_q <= gain_rest_q >> 1;
+        gain_addend_q <= gain_rest_q[0] ? 35'(y_q) : 35'sd0;
         if (mbusy_q) begin
           mcnt_q <= mcnt_q - 5'd1;
           if (mcnt_q == 5'd0) begin

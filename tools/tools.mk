@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------
+# tools.mk
+# Tool names and options for the build
+# ----------------------------------------------------------------
+
+THREADS ?= 8
+
+# ---------------------------------------------------------------- synthesis
+
+SYNTH_TOOL   = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# $(call synthesize,OUT_DIR,SDC,TOP,FILES)
+synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
+
+# ---------------------------------------------------------------- layout
+
+ROUTER = /usr/local/bin/laypnr
+
+# The layout flow runs the router in place of OpenROAD.
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER) OPENSTA_EXE=$(shell command -v sta)
+
+# $(call route_script,SCRIPT,LOG)
+route_script = $(ROUTER) -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+# ---------------------------------------------------------------- simulation and equivalence
+
+SIMULATOR   = poppy
+EQUIVALENCE = eqcheck
+
+# ---------------------------------------------------------------- presence
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(ROUTER) $(SIMULATOR) $(EQUIVALENCE); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------
+# Makefile
+# Synthesis, layout, hand-off views and sign-off of rauma_src
+# ----------------------------------------------------------------
+
+include tools/tools.mk
+
+TOP        = rauma_src
+BUILD     ?= build
+CONFIG     = signoff/$(TOP).toml
+
+# The RTL list comes from the design description unless given on the
+# command line (a stand-in top, for example).
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SYNTH_DIR  = $(BUILD)/synth
+OUT_DIR    = $(BUILD)/$(TOP)
+VIEW_DIR   = $(BUILD)/views
+STAMP_DIR  = $(BUILD)/stamps
+FLOW_WORK  = $(abspath $(BUILD))/flow
+RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       FLOW_DIR=$(CURDIR)/flow CONSTRAINT_DIR=$(CURDIR)/constraints \
+       SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(TOP).v NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+.PHONY: all synth floorplan place cts route gds views signoff early ci model bench clean FORCE
+.DEFAULT_GOAL := all
+all: place
+
+# ---------------------------------------------------------------- stage stamps
+
+# Each stamp holds the hashes of a stage's inputs and of the stamp before
+# it. It is rewritten only when that content changes, so a stage runs
+# again exactly when something it reads has changed.
+SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk constraints/rauma_src.sdc constraints/flow.sdc
+FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.sha flow/config.mk flow/outline.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+                   flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/bars.tcl
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/scan_stitch.tcl flow/post_global_place.tcl \
+                   flow/release_regions.tcl flow/buffer_trees.tcl flow/place_repair.tcl
+CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/post_cts.tcl
+ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
+GDS_INPUTS       = $(STAMP_DIR)/route.sha
+
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(STAMP_DIR)/synth.sha:     $(SYNTH_INPUTS) FORCE;     $(write_stamp)
+$(STAMP_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE; $(write_stamp)
+$(STAMP_DIR)/place.sha:     $(PLACE_INPUTS) FORCE;     $(write_stamp)
+$(STAMP_DIR)/cts.sha:       $(CTS_INPUTS) FORCE;       $(write_stamp)
+$(STAMP_DIR)/route.sha:     $(ROUTE_INPUTS) FORCE;     $(write_stamp)
+$(STAMP_DIR)/gds.sha:       $(GDS_INPUTS) FORCE;       $(write_stamp)
+
+# ---------------------------------------------------------------- synthesis
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
+	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(abspath $(SYNTH_DIR)),constraints/flow.sdc,$(TOP),$(RTL_FILES)) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cells_by_unit.py $@ $(TOP) > $(SYNTH_DIR)/cells_by_unit.rpt
+	cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+# ---------------------------------------------------------------- layout
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha | $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/rauma_src.sdc $(RESULTS)/rauma_src.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+place: $(OUT_DIR)/placed.def
+
+$(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha | $(RESULTS)/2_floorplan.odb
+	$(FLOW) do-place
+
+MODES = func shift mbist
+
+# $(call report,STAGE,DB[,SPEF])
+define report
+	@mkdir -p $(OUT_DIR)
+	for mode in $(MODES); do \
+	    STAGE=$(1) MODE=$$mode DB=$(2) $(if $(3),SPEF=$(3)) OUT=$(abspath $(OUT_DIR)) FLOW_DIR=$(CURDIR)/flow \
+	        $(call route_script,flow/report.tcl,$(OUT_DIR)/$(1)_$$mode.log) || exit 1; \
+	    cat $(OUT_DIR)/$(1)_$${mode}_summary.rpt; \
+	done
+endef
+
+$(OUT_DIR)/placed.def: $(RESULTS)/3_place.odb flow/report.tcl flow/picture.tcl
+	$(call report,place,$(RESULTS)/3_place.odb)
+	DEF=$(abspath $@) PNG=$(abspath $(OUT_DIR))/placed.png $(PICTURE) flow/picture.tcl \
+	    > $(OUT_DIR)/place_picture.log 2>&1
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sha | $(OUT_DIR)/placed.def
+	$(FLOW) do-cts
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha | $(RESULTS)/4_cts.odb
+	$(FLOW) do-route
+
+gds: $(OUT_DIR)/final.gds
+
+$(OUT_DIR)/final.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
+	$(FLOW) do-finish do-gds
+	@mkdir -p $(OUT_DIR)
+	$(call report,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	cp $(RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------- hand-off views
+
+# Each corner's view is written in a session of its own, from constraints
+# without the ports' driving cells: these name the slow library, and would
+# also count into every arc of the view.
+views: $(OUT_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell/d' $(RESULTS)/6_final.sdc > $(RESULTS)/6_abstract.sdc
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_abstract.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_abstract.spef
+	for corner in slow typ fast; do \
+	    $(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=$$corner || exit 1; \
+	    cp $(RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+	cp $(OUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	cp constraints/func.sdc constraints/rauma_src.sdc $(VIEW_DIR)/
+
+# ---------------------------------------------------------------- sign-off
+
+signoff:
+	signoff run $(CONFIG)
+
+early: $(OUT_DIR)/placed.def
+	signoff run $(CONFIG) --early $(OUT_DIR)/placed.def
+
+bench:
+	signoff run $(CONFIG) --only design,bench
+
+model:
+	$(MAKE) -C formal
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(SYNTH_DIR) $(OUT_DIR) $(VIEW_DIR) $(STAMP_DIR) $(FLOW_WORK)

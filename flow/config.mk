@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------
+# config.mk
+# Layout flow settings for rauma_src
+# ----------------------------------------------------------------
+
+# The top-level Makefile sets FLOW_DIR, SYNTH_NETLIST, CONSTRAINT_DIR and
+# the router's executable before it calls the flow.
+
+export DESIGN_NAME     = rauma_src
+export DESIGN_NICKNAME = rauma_src
+export PLATFORM        = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(CONSTRAINT_DIR)/flow.sdc
+export FLOW_SDC            = $(CONSTRAINT_DIR)/flow.sdc
+
+export NUM_CORES ?= 8
+
+# ---------------------------------------------------------------- macros
+
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_1P_1024x64_c2_bm_bist \
+             RM_IHPSG13_1P_256x64_c2_bm_bist \
+             RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
+
+# ---------------------------------------------------------------- floorplan
+
+# Core of 8021 sites by 680 rows (3850.08 x 2570.40 um). The north and south
+# margins hold the supply bars, the east and west ones the pins.
+export DIE_AREA  = 0 0 3890.40 2650.40
+export CORE_AREA = 20.16 40.00 3870.24 2610.40
+
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/bars.tcl
+
+export IO_PLACER_H          = Metal3
+export IO_PLACER_V          = Metal2 Metal4
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ---------------------------------------------------------------- placement
+
+export MACRO_PLACE_HALO              = 10 10
+export PLACE_DENSITY                 = 0.68
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+
+# ---------------------------------------------------------------- clock tree
+
+# Port budgets follow the built tree, so timing repair waits for the
+# constraints to be read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# The tree builder trades skew for slack unless bounded. The bound keeps
+# the registers on port paths near the mean arrival that the port budgets
+# count from. The leaves keep to eight sinks, the kit's fanout limit.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -max_skew 0.30
+
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ---------------------------------------------------------------- routing
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------
+# report.tcl
+# Slow-corner timing, utilization and DEF of a stage
+# ----------------------------------------------------------------
+
+# Run by the router with STAGE, MODE, DB, OUT and FLOW_DIR set, and SPEF
+# once the design is routed.
+set stage $::env(STAGE)
+set mode  $::env(MODE)
+set out   $::env(OUT)
+set root  [file normalize [file join $::env(FLOW_DIR) ..]]
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ---------------------------------------------------------------- design
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach size {1024x64 256x64 64x64} {
+    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_db $::env(DB)
+
+if {$mode eq "func"} {
+    write_def $out/[dict get {place placed.def final final.def} $stage]
+}
+
+# ---------------------------------------------------------------- timing
+
+# The sign-off mode's constraints at the slow corner.
+read_sdc $root/constraints/$mode.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+set summary [open $out/${stage}_${mode}_summary.rpt w]
+puts $summary "stage            $stage"
+puts $summary "corner           slow_1p08V_125C, mode $mode"
+puts $summary [format "setup WNS (ns)   %.3f" [sta::worst_slack -max]]
+puts $summary [format "setup TNS (ns)   %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "hold WNS (ns)    %.3f" [sta::worst_slack -min]]
+
+# ---------------------------------------------------------------- area
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set cell_area  0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $summary [format "cells            %d" $cells]
+puts $summary [format "cell area (um2)  %.0f" $cell_area]
+puts $summary [format "macro area (um2) %.0f" $macro_area]
+puts $summary [format "core area (um2)  %.0f" $core_area]
+puts $summary [format "utilization (%%)  %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "cell utilization of free area (%%) %.1f" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+close $summary
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 3 > $out/${stage}_${mode}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/${stage}_${mode}_hold_paths.rpt

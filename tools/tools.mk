@@ -28,6 +28,9 @@ route_script = $(ROUTER) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 SIMULATOR   = poppy
 EQUIVALENCE = eqcheck
 
+# $(call prove_equal,NETLIST,WORK_DIR,FILES)
+prove_equal = bash tools/equiv.sh $(1) $(2) $(3)
+
 # ---------------------------------------------------------------- presence
 
 .PHONY: check-tools

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route gds views signoff early ci model bench clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff early equiv ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -146,6 +146,12 @@ views: $(OUT_DIR)/final.gds
 
 signoff:
 	signoff run $(CONFIG)
+
+# ---------------------------------------------------------------- equivalence
+
+# The flow's last netlist against the RTL, with scan held off
+equiv: $(OUT_DIR)/final.gds
+	$(call prove_equal,$(RESULTS)/6_final.v,$(BUILD)/equiv,$(RTL_FILES))
 
 early: $(OUT_DIR)/placed.def
 	signoff run $(CONFIG) --early $(OUT_DIR)/placed.def

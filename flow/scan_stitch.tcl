@@ -35,7 +35,7 @@ proc output_net {block inst} {
 proc scan_flops {block clock} {
     set flops {}
     foreach cell [all_registers -rise_clock $clock -cells] {
-        set inst [$block findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             lassign [$inst getLocation] x y
             lappend flops [list $inst $x $y]

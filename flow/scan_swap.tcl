@@ -22,8 +22,9 @@ set swapped 0
 set kept    0
 foreach clock {clk_core clk_ctrl} {
     foreach cell [all_registers -rise_clock $clock -cells] {
-        set name [get_full_name $cell]
-        set inst [$block findInst $name]
+        # The database's name keeps the escapes that the timer's drops.
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {![dict exists $scan_master $master] || [string match *first_stage* $name]} {
             incr kept

@@ -62,5 +62,5 @@ report_cell_usage             > $out_dir/synth_cells.rpt
 report_checks -path_count 20  > $out_dir/synth_paths.rpt
 
 # The netlist is written flat, with each cell named by its path joined by
-# dots. A '/' inside a flat name would read as a level in the parasitics.
+# dots, so that no flat name holds the parasitics file's divider.
 write_netlist -flat -paths $out_dir/$top.v

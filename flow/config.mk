@@ -58,6 +58,10 @@ export MAX_ROUTING_LAYER    = Metal5
 
 # ---------------------------------------------------------------- placement
 
+# Sign-off extracts with 12% more capacitance than the flow's estimate, so
+# design repair keeps a fifth of each slew and load limit in hand.
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
 export MACRO_PLACE_HALO              = 10 10
 export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 0

@@ -75,3 +75,4 @@ close $summary
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
     -digits 3 > $out/${stage}_${mode}_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/${stage}_${mode}_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $out/${stage}_${mode}_limits.rpt

@@ -56,9 +56,14 @@ A later run missed by 3.8 ns in the enable monitor's 32-bit sums, whose cells ha
 and were spread over the channels. The monitor now keeps its hierarchy and lies in the west
 region.
 
-The routed timing first read far better than placed, because the flat netlist named cells by
-their unit path with '/', which the parasitics file takes as a level of hierarchy, so a third
-of the nets lost their wires. Synthesis now writes the netlist flat with dotted paths.
+The routed timing first read better than placed, and the first sign-off timing run found a
+third of the nets without parasitics. The scan swap had named its new flops by the timer's
+names, which drop the database's escapes, so the parasitics file named them differently from
+the netlist. The swap now takes the database's names, and synthesis writes the netlist flat
+with dotted paths, so that no flat name holds the parasitics file's divider ('/').
+
+The sign-off run also found pins over the slew and load limits, because it extracts with 12%
+more capacitance than the flow estimates. Design repair now keeps 20% of each limit in hand.
 
 The table gives the slow corner (1.08 V, 125 C) with the sign-off constraints of each mode,
 after placement (placement parasitics) and after routing (extracted by the flow). The first
@@ -67,19 +72,19 @@ placement ran on an earlier RTL.
 ===========================  ===============  ===============  ===============
 Figure                       First placement  Placed           Routed
 ===========================  ===============  ===============  ===============
-func setup WNS (ns)          -8.503           +0.150           -0.008
-func setup TNS (ns)          -15207           0                -0.008
-mbist setup WNS (ns)         not run          +0.150           -0.008
-shift setup WNS (ns)         not run          +2.072           +1.179
-Hold WNS, slow corner (ns)   -0.70            -0.718           -0.065
-Cells                        155,617          138,932          154,170
-Cell share of free area      44.9%            41.3%            44.3%
+func setup WNS (ns)          -8.503           +0.131           +0.257
+func setup TNS (ns)          -15207           0                0
+mbist setup WNS (ns)         not run          +0.131           +0.257
+shift setup WNS (ns)         not run          +2.035           +1.987
+Hold WNS, slow corner (ns)   -0.70            -0.712           -0.048
+Cells                        155,617          139,011          151,682
+Cell share of free area      44.9%            41.2%            44.0%
 ===========================  ===============  ===============  ===============
 
 The placed result meets the target of 5% of the period (-0.46 ns). The clock tree of clk_core
-has a latency of 2.51 to 2.85 ns, with its skew bounded to 0.34 ns. The router left no
-violation. With the flow constraints at both corners the routed design keeps 0.20 ns, and the
-flow's own drop estimate read 15.5 mV on VDD and 16.0 mV on VSS.
+has a latency of 3.06 to 3.41 ns, with its skew bounded to 0.35 ns. The router left no
+violation. With the flow constraints at both corners the routed design keeps 0.40 ns, and the
+flow's own drop estimate read 16.5 mV on VDD and 15.1 mV on VSS.
 
 3. Paths that bind
 ------------------
@@ -87,15 +92,16 @@ flow's own drop estimate read 15.5 mV on VDD and 16.0 mV on VSS.
 These paths bind after placement or routing, and the RTL should shorten them:
 
 - The BIST compare in each sample cache's collar: ``u_sample_ram.u_macro`` to
-  ``u_collar.group_fail[*]`` (-0.008 ns routed). The macro's read data arrive 7.3 ns after the
+  ``u_collar.group_fail[*]`` (+0.26 ns routed). The macro's read data arrive 7.3 ns after the
   clock, so the compare should read a registered copy of them.
+- The lane MAC's kernel evaluation: ``u_mac.v2_q`` to ``pp_hi_q`` (+0.13 ns placed),
+  ``c_t_q`` to ``v1_q`` (+0.24 ns) and ``d_t_q`` to ``v2_q`` (+0.31 ns routed), each a multiply
+  and an add.
 - The sequencer's span product: ``u_sequencer.span_dx[1]`` to ``product_low[26]`` (+0.002 ns
-  routed), a multiply in one cycle.
-- The lane MAC's kernel evaluation: ``u_mac.d_t_q`` to ``v2_q`` (+0.15 ns placed) and
-  ``c_t_q`` to ``v1_q`` (+0.22 ns), each a multiply and an add.
+  routed in the run before the repair margins), a multiply in one cycle.
 - Synthesis names ``u_fetch/check_low[2]`` to ``update_move[26]`` as the latest path (FLOW-044
   misses by 10% by its estimate, before layout repair).
-- The core reset reaches every flop within a core period from one synchronizer. It keeps 1.9 ns
+- The core reset reaches every flop within a core period from one synchronizer. It keeps 2.2 ns
   routed, but only through the buffer trees of the flow; a second synchronizer stage in each
   lane would make it local.
 
@@ -112,25 +118,24 @@ multiplexer would keep its form.
 ``signoff run --early`` on the placed DEF passed sdc (34 items), constrained (26) and exceptions
 (3), with SIGNOFF PARTIAL. The floorplan check passed all 1,203 items.
 
-The timing group on the routed layout of the earlier RTL passed sdc, constrained, exceptions, corners and clocks
-(33 items, so the port registers lie near the mean arrival). It failed the rest:
+The timing group on the routed layout of the table passed every item of parasitics, slack,
+electrical, clocks (33 items, the port registers near the mean arrival), corners, sdc,
+constrained and exceptions, over the three modes and three corners::
 
-- parasitics: a third of the nets lacked wires. The buffers of the trees bore the names of
-  their nets, which collide in the parasitics file, and an earlier layout also had '/' in its
-  flat names. Both are mended in the flow, and the run on the mended layout is still to come.
-- setup: -0.303 ns, ``u_core_port.kw_data[44]`` to ``g_lane[2].u_lane.u_front.kdata_q[44]``,
-  3 ends.
-- hold: -0.332 ns at the slow corner, ``u_sequencer.advance_ratio[10]`` to the motion SRAM's
-  ``A_DIN[10]``, 37 ends, all into SRAM data and BIST pins. Hold into the SRAMs needs a larger
-  margin than the flow's 0.1 ns.
-- electrical: four pins over the slew limit, three over the capacitance limit, and four ports
-  (``s_axil_araddr[3]``, ``s_axil_awaddr[11]``, ``scan_in[7]``, ``scan_in[9]``) without a buffer.
+    figures: period_ns=9.259 setup_slack_ns=0.38954 hold_slack_ns=0.007282
+
+The run still ends in FAIL, only because the pending rows for parasitics, slack and electrical
+cover nothing now and are to be removed.
+
+Before the two mends of section 2 the same group read a third of the nets without parasitics,
+setup -0.303 ns (the kernel write data of the earlier RTL), hold -0.332 ns into the SRAM data
+pins, three pins over the slew limit and eight over the load limit.
 
 5. Not checked
 --------------
 
 The outline is still the first estimate, at 41% of the free core area rather than 63%. At 63%
-the core would be 3850 x 1946 um, about 2:1, because the macros fix the width. Metal5 straps
+the core would be 3850 x 1945 um, about 2:1, because the macros fix the width. Metal5 straps
 run over the lane macros only, not over the standard cells, since a core grid with Metal5
 straps left the rails between them unconnected. The inner bars are pieces joined through the
 grid. The sign-off's drop at full-load power, its layout groups and the deck checks were not run.

@@ -116,9 +116,12 @@ The cases found in the plan are listed below.
    * - R11
      - Utilization at the planned outline is 64 to 65 %, not 63 %.
      - medium
-     - Core of about 9.9 mm2 (3.85 mm by 2.57 mm). The outline is fixed at
-       RTL freeze from the measured placed area.
-     - Floorplan check of utilization at every placement: planned
+     - Core of 9.24 mm2 (3725.28 um by 2479.68 um, 1.5:1), sized from the
+       measured placed area (5.82 mm2 with the macros) and fixed at RTL
+       freeze. The state SRAMs moved to the ends of the west edge, so the
+       nets between the halves cross the middle of the west region.
+     - Floorplan check (utilization within 61.5 to 64.5 % at every
+       placement): 63.1 % placed, 65.2 % routed
    * - R12
      - The IR drop estimate is taken at the wrong node. With six point taps
        the worst node is near (1.25 mm, 1.25 mm).

@@ -46,9 +46,9 @@ Sample-cache read path slack, slow corner      0.88 ns              estimate fro
 Fill lead at 8x against L_MAX                  9,000 / 1,024 cyc.   derived (section 7.3)
 Mean SRAM enable duty, partial load            3.0 %                derived (section 6.3), limit 6 %
 Macro area                                     2.96 mm2             kit LEF
-Standard-cell area                             3.26 mm2             estimate until synthesis
-Core outline                                   3.85 x 2.57 mm       estimate, fixed at RTL freeze
-Utilization                                    62.8 %               estimate, target 63 %
+Standard-cell area, placed / routed            2.86 / 3.07 mm2      measured (runs table)
+Core outline                                   3.73 x 2.48 mm       fixed at RTL freeze
+Utilization, placed / routed                   63.1 / 65.2 %        measured, target 63 %
 Full-load power                                160 mW               estimate, not yet measured
 Static IR drop, worst node, full load          0.60 %               estimate, limit 1.6 %
 Idle and partial-load standard-cell power      15 % / 25 % of full  targets, not yet measured
@@ -571,13 +571,15 @@ bypassed.
 ----------------------------
 
 The macro area is 8 x 784.48 x 336.46 + 8 x 784.48 x 118.78 + 2 x 784.48 x
-64.36 um2 = 2.112 + 0.745 + 0.101 = 2.958 mm2. With about 3.26 mm2 of cells
-(estimate) the placed area is 6.22 mm2, and 63 % utilization needs a core of
-9.87 mm2. At 1.5:1, long west to east, that is 3.85 mm by 2.57 mm, or
-9.89 mm2 at 62.8 %, before hold buffers at the SRAM inputs. Margins of
-40 um north and south for the supply bars and 20 um east and west make the
-block 3.89 mm by 2.65 mm. The outline is fixed at RTL freeze from the
-measured placed area.
+64.36 um2 = 2.112 + 0.745 + 0.101 = 2.958 mm2. Utilization is the area of the
+macros and the placed cells over the core area. The placed design of the full
+RTL holds 2.86 mm2 of cells, so the placed area is 5.82 mm2, and 63 %
+utilization needs a core of 9.24 mm2. At 1.5:1, long west to east, that is
+7,761 sites by 656 rows, or 3725.28 um by 2479.68 um. Margins of about 40 um
+north and south for the supply bars and 20 um east and west make the block
+3765.60 um by 2563.46 um. The clock trees, hold buffers and repair add about
+0.2 mm2 of cells after placement, so the routed design fills about 65 % of
+the core. The outline is fixed at RTL freeze.
 
 9.2  Placement
 --------------
@@ -590,24 +592,28 @@ The drawing below is to scale in neither direction.
 
     north: AXI4-Lite, strobe, clocks, resets (over the west region)
     +----------+-------------+-------------+-------------+-------------+----+
-    | regfile  | SC0  pins S | SC1  pins S | SC2  pins S | SC3  pins S |    |
-    | sequen-  |  top street: lanes 0-3                                |  g |
-    | cer and  | KC0  pins N | KC1  pins N | KC2  pins N | KC3  pins N |  a |
-    | state    | KC4  pins S | KC5  pins S | KC6  pins S | KC7  pins S |  t |
-    | SRAMs    |  bottom street: lanes 4-7                             |  h |
-    | fetch    |                                                       |  e |
+    | state    | SC0  pins S | SC1  pins S | SC2  pins S | SC3  pins S |    |
+    | SRAM,    |  top street: lanes 0-3                                |  g |
+    | regfile, | KC0  pins N | KC1  pins N | KC2  pins N | KC3  pins N |  a |
+    | sequen-  | KC4  pins S | KC5  pins S | KC6  pins S | KC7  pins S |  t |
+    | cer,     |  bottom street: lanes 4-7                             |  h |
+    | fetch,   |                                                       |  e |
     | TAP and  |                                                       |  r |
-    | MBIST    | SC4  pins N | SC5  pins N | SC6  pins N | SC7  pins N |    |
+    | MBIST,   | SC4  pins N | SC5  pins N | SC6  pins N | SC7  pins N |    |
+    | state    |                                                       |    |
+    | SRAM     |                                                       |    |
     +----------+-------------+-------------+-------------+-------------+----+
     west: requests, fills                               east: output beats
     south: test (under the west region)
 
-The regions across the width are the west region (550 um), four lane columns
-of 800 um (a macro of 784.48 um and a 15.5 um channel) and the gatherer
-(100 um). From north to south the rows are the sample caches (336.46 um), the
-top street (829.8 um), two rows of kernel copies (118.78 um each), the bottom
-street (829.8 um) and the sample caches. These widths are estimates until the
-outline is fixed.
+The regions across the width are the west region (465 um), four lane columns
+of 795.07 um (a macro of 784.48 um and a 10.6 um channel) and the gatherer
+(80 um). From north to south the rows are the sample caches (336.46 um), the
+top street (about 781 um), two rows of kernel copies (118.78 um each, each
+in 32 rows), the bottom street and the sample caches. The west units hold
+more logic than the west region takes at this width, so their placement
+region reaches 250 um into the west end of each street, and lanes 0 and 4
+keep the rest of theirs.
 
 - Lane k sits in column k mod 4 of the top street for k < 4 and of the bottom
   street otherwise, between its sample cache and its kernel copy. Its MAC
@@ -616,10 +622,10 @@ outline is fixed.
 - Sample caches are R0 on the north row and MX on the south row. Kernel copies
   are MX above the middle and R0 below it. Every macro's pin edge faces its
   lane's street.
-- The two state SRAMs sit in the west region turned R90, pins toward the
-  sequencer, with their supply pins joined by TopMetal1 straps through stacked
-  vias. If the grid cannot reach them that way they move to the west end of
-  the top street in R0.
+- The two state SRAMs sit at the north and south ends of the west edge,
+  turned R90 with their pins toward the sequencer, and their supply pins are
+  joined by TopMetal1 straps through stacked vias. The middle of the west
+  region is left free, because most nets between the two halves cross there.
 - Fills, descriptors and results run west to east along the streets, and no
   signal crosses a macro from north to south.
 - Regions are placement guides by instance. Macros are placed by script from

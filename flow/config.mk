@@ -36,10 +36,11 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # ---------------------------------------------------------------- floorplan
 
-# Core of 8021 sites by 680 rows (3850.08 x 2570.40 um). The north and south
-# margins hold the supply bars, the east and west ones the pins.
-export DIE_AREA  = 0 0 3890.40 2650.40
-export CORE_AREA = 20.16 40.00 3870.24 2610.40
+# Core of 7761 sites by 657 rows (3725.28 x 2483.46 um, 1.5:1), sized so
+# that macros and placed cells fill 63 % of it. The north and south margins
+# hold the supply bars, the east and west ones the pins.
+export DIE_AREA  = 0 0 3765.60 2563.46
+export CORE_AREA = 20.16 40.00 3745.44 2523.46
 
 export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl

@@ -51,13 +51,14 @@ foreach inst [$block getInsts] {
             }
         }
     } elseif {[regexp {u_sequencer[./](u_pos_ram|u_motion_ram)} $name -> ram]} {
-        # State SRAMs stand on the west edge, turned so that their pins face
-        # the sequencer, one on each side of the middle.
+        # State SRAMs stand at the two ends of the west edge, turned so that
+        # their pins face the sequencer. The middle of the west region is
+        # where nets cross between the halves, so it is left to them.
         set x $core_x0
         if {$ram eq "u_pos_ram"} {
-            set y [expr {$middle + 2 * $row_height}]
+            set y [expr {$core_y0 + [outline::snap [expr {$core_y1 - $core_y0 - $macro_width}] $row_height]}]
         } else {
-            set y [expr {$middle - 2 * $row_height - ceil($macro_width / $row_height) * $row_height}]
+            set y $core_y0
         }
         set orient R90
     } else {

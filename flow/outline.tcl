@@ -7,8 +7,9 @@ namespace eval outline {
     variable site_width    0.48
     variable row_height    3.78
 
-    variable west_width    550.0
-    variable gather_width  100.0
+    variable west_width    465.0
+    variable west_reach    250.0
+    variable gather_width   80.0
 
     variable macro_width   784.48
     variable cache_height  336.46

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] outline.tcl]
 outline::measure
 lassign $outline::core core_x0 core_y0 core_x1 core_y1
 set west_end [expr {$core_x0 + $outline::west_width}]
+set state_end [expr {$core_x0 + $outline::state_height + 20.0}]
 
 proc ports {args} {
     set names {}
@@ -19,15 +20,15 @@ proc ports {args} {
 
 # ---------------------------------------------------------------- west: fabric
 
-# The state SRAMs stand on the west edge around the middle, so requests
-# leave above them and fills enter below them.
-set state_rows [expr {ceil($outline::macro_width / $outline::row_height) * $outline::row_height}]
-set state_low  [expr {$outline::middle - 2 * $outline::row_height - $state_rows - 10.0}]
-set state_high [expr {$outline::middle + 2 * $outline::row_height + $state_rows + 10.0}]
-set die_top    [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# The state SRAMs stand at the ends of the west edge, so requests leave
+# above the middle and fills enter below it, between the two.
+set macro_rows [expr {ceil($outline::macro_width / $outline::row_height) * $outline::row_height}]
+set state_low  [expr {$core_y0 + $macro_rows + 10.0}]
+set state_high [expr {$core_y1 - $macro_rows - 10.0}]
+set middle     $outline::middle
 
-set_io_pin_constraint -region left:0-$state_low -pin_names [ports fill_*]
-set_io_pin_constraint -region left:$state_high-$die_top -pin_names [ports req_*]
+set_io_pin_constraint -region left:$state_low-[expr {$middle - 10.0}] -pin_names [ports fill_*]
+set_io_pin_constraint -region left:[expr {$middle + 10.0}]-$state_high -pin_names [ports req_*]
 
 # ---------------------------------------------------------------- east: output slot
 
@@ -35,10 +36,10 @@ set_io_pin_constraint -region right:* -pin_names [ports out_*]
 
 # ---------------------------------------------------------------- north: host and clocks
 
-set_io_pin_constraint -region top:0-$west_end \
+set_io_pin_constraint -region top:$state_end-$west_end \
     -pin_names [ports s_axil_* irq strobe clk ctrl_clk rst_n ctrl_rst_n]
 
 # ---------------------------------------------------------------- south: test
 
-set_io_pin_constraint -region bottom:0-$west_end \
+set_io_pin_constraint -region bottom:$state_end-$west_end \
     -pin_names [ports tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*]

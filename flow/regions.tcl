@@ -17,13 +17,15 @@ lassign $outline::core core_x0 core_y0 core_x1 core_y1
 set channel 10.0
 
 # Members are found by a pattern on their instance path.
-proc make_region {name box pattern} {
+proc make_region {name boxes pattern} {
     upvar block block units units channel channel
-    lassign $box x0 y0 x1 y1
-    set box [list [expr {$x0 + $channel}] [expr {$y0 + $channel}] [expr {$x1 - $channel}] [expr {$y1 - $channel}]]
-
     set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $units)} }]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {$x0 + $channel}] [expr {$y0 + $channel}] [expr {$x1 - $channel}] [expr {$y1 - $channel}]]
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $units)} }]
+        puts [format "regions.tcl: %-8s box {%.1f %.1f %.1f %.1f}" $name {*}$box]
+    }
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region $name]
 
@@ -38,21 +40,33 @@ proc make_region {name box pattern} {
     if {$count == 0} {
         error "regions.tcl: region $name holds no cell"
     }
-    puts [format "regions.tcl: %-8s %6d cells in {%.1f %.1f %.1f %.1f}" $name $count {*}$box]
+    puts [format "regions.tcl: %-8s %6d cells" $name $count]
 }
 
 # ---------------------------------------------------------------- lanes
 
+# The west units hold more logic than the west column takes at this
+# outline, so their region reaches into the west end of the first street
+# of each half, and lanes 0 and 4 keep the rest of their street.
+set reach $outline::west_reach
+set west_stubs {}
 for {set lane 0} {$lane < 8} {incr lane} {
-    make_region lane$lane [outline::street $lane] [format {^g_lane\\?\[%d\\?\]\.u_lane[./]} $lane]
+    set street [outline::street $lane]
+    if {$lane % 4 == 0} {
+        lassign $street x0 y0 x1 y1
+        lappend west_stubs [list [expr {$x0 - $channel}] $y0 [expr {$x0 + $reach}] $y1]
+        set street [list [expr {$x0 + $reach}] $y0 $x1 $y1]
+    }
+    make_region lane$lane [list $street] [format {^g_lane\\?\[%d\\?\]\.u_lane[./]} $lane]
 }
 
 # ---------------------------------------------------------------- west units
 
 set west_box [list $core_x0 $core_y0 [expr {$core_x0 + $outline::west_width}] $core_y1]
-make_region west $west_box {^(u_sequencer|u_fetch|u_regfile|u_core_port|u_enable_monitor|u_tap|u_mbist)[./]}
+make_region west [concat [list $west_box] $west_stubs] \
+    {^(u_sequencer|u_fetch|u_regfile|u_core_port|u_enable_monitor|u_tap|u_mbist)[./]}
 
 # ---------------------------------------------------------------- gatherer
 
 set gather_box [list [expr {$core_x1 - $outline::gather_width}] $core_y0 $core_x1 $core_y1]
-make_region gather $gather_box {^u_gather[./]}
+make_region gather [list $gather_box] {^u_gather[./]}

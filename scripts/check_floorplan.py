@@ -11,7 +11,8 @@ import sys
 
 # ---------------------------------------------------------------- targets
 
-MAX_UTILIZATION = 0.68          # cells over the free core area
+UTILIZATION = (0.615, 0.645)    # macros and placed cells over the core area
+WEST_WIDTH_UM = 465.0
 MACRO_KEEPOUT_UM = 4.9          # no cell closer to a macro than this
 SOUTH_SHARE = 0.25              # chain ends in this share of the core height above the south edge
 LOWEST_SHARE = 0.10             # or, for a chain further north, this share above its lowest flop
@@ -173,7 +174,7 @@ def check_macros(design, sizes, report):
             report.check(item["master"] == master and "u_sequencer" in name,
                          f"macro {name} ({item['master']}) has no place in the floorplan")
             report.check(item["orient"] == orient, f"macro {name} is {item['orient']}, {orient} expected")
-            report.check(box[2] <= core[0] + 550.0, f"macro {name} lies outside the west region")
+            report.check(box[2] <= core[0] + WEST_WIDTH_UM, f"macro {name} lies outside the west region")
     return [footprint(item, sizes, units) for item in macros.values()]
 
 
@@ -202,10 +203,11 @@ def check_cells(design, sizes, macro_boxes, report):
                     y + height > box[1] - MACRO_KEEPOUT_UM and y < box[3] + MACRO_KEEPOUT_UM):
                 too_close.append(name)
                 break
-    utilization = cell_area / (core_area - macro_area)
-    print(f"cells {cell_area:.0f} um2 over {core_area - macro_area:.0f} um2 free: {100 * utilization:.1f}%")
-    report.check(utilization <= MAX_UTILIZATION,
-                 f"utilization {100 * utilization:.1f}% over {100 * MAX_UTILIZATION:.0f}%")
+    utilization = (cell_area + macro_area) / core_area
+    print(f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 over {core_area:.0f} um2 of core: "
+          f"{100 * utilization:.1f}% ({100 * cell_area / (core_area - macro_area):.1f}% of the free area)")
+    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                 f"utilization {100 * utilization:.1f}% outside {100 * UTILIZATION[0]:.1f} to {100 * UTILIZATION[1]:.1f}%")
     report.check(not too_close, f"{len(too_close)} cells inside a macro keep-out, such as {too_close[:3]}")
 
 

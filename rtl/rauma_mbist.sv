@@ -25,6 +25,7 @@ module rauma_mbist (
     input  logic [17:0]   bist_fail,
 
     output logic          bist_active,
+    output logic          bist_busy,
 
     // results, stable while done is high
     output logic          running,
@@ -271,5 +272,15 @@ module rauma_mbist (
     end
 
     assign bist_active = running | (|active_trail);
+
+    // The control domain takes the flag through a synchronizer, so it gets
+    // a registered copy that cannot glitch as running hands over to the trail.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            bist_busy <= 1'b0;
+        end else begin
+            bist_busy <= bist_active;
+        end
+    end
 
 endmodule

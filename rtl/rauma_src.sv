@@ -198,6 +198,7 @@ module rauma_src #(
     logic          bist_expect;
     logic [17:0]   bist_fail;
     logic          bist_active;
+    logic          bist_busy;
 
     // ---------------------------------------------------------------- channel sequencer
     rauma_sequencer u_sequencer (
@@ -474,7 +475,7 @@ module rauma_src #(
         .ack_err          (host_ack_err),
         .ack_kseg_rdata   (host_ack_kseg_rdata),
         .core_rst_n       (core_rst_n),
-        .bist_active      (bist_active),
+        .bist_active      (bist_busy),
         .core_moving      (core_moving),
         .core_commit_busy (core_commit_busy),
         .event_toggle     (event_toggle)
@@ -510,6 +511,7 @@ module rauma_src #(
         .bist_expect  (bist_expect),
         .bist_fail    (bist_fail),
         .bist_active  (bist_active),
+        .bist_busy    (bist_busy),
         .running      (bist_running),
         .done         (bist_done),
         .result       (bist_result)

@@ -44,6 +44,8 @@ module rauma_fabric
   int outstanding_limit = 64;
   int unsolicited       = 0;
   int duplicates        = 0;
+  int slow_tag          = -1;
+  int slow_latency      = 1000;
   bit enable            = 0;
 
   // ----------------------------------------------------------------
@@ -173,6 +175,7 @@ module rauma_fabric
       fill_t fill;
       int latency;
       latency = $urandom_range(latency_low, latency_high);
+      if (int'(req_tag) == slow_tag) latency = slow_latency;
       fill.tag = req_tag;
       fill.block = req_block;
       fill.accept = cycle;

@@ -45,10 +45,11 @@ module rauma_tb;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE     = 32'h52534331;
-  localparam logic [31:0] IDCODE_VALUE = 32'h0525C0DB;
-  localparam int          FRAME_CYCLES = 2250;
-  localparam int          MACROS       = 18;
+  localparam logic [31:0] ID_VALUE      = 32'h52534331;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h0525C0DB;
+  localparam int          FRAME_CYCLES  = 2250;
+  localparam int          MACROS        = 18;
+  localparam logic [63:0] SILENT_TRACKS = 64'h8040_2010_0804_0201;
 
   function automatic logic [15:0] track_reg(input int track, input int offset);
     return 16'h1000 + 16'(32 * track + offset);
@@ -802,6 +803,19 @@ module rauma_tb;
     static task automatic test_motion();
       longint ratios [64];
       start_up();
+
+      // Window low blocks with every bit at 0 and at 1 on every track
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int t = 0; t < 64; t++) begin
+          logic [26:0] low;
+          low = 27'h5555555 ^ 27'(t * 32'h0492_4925);
+          if (pass == 1) low = ~low;
+          locate(t, {32'(low + 27'd3) << 5, 16'h0});
+        end
+        cycles(300);
+        wait_cued('1, 60000);
+      end
+
       locate_all('1);
       load_kernel(0);
       wait_cued('1, 60000);
@@ -923,6 +937,23 @@ module rauma_tb;
       commit(4'h4);
       wait_frames(1);
 
+      // Stopped tracks located during a sweep that applies the commits of
+      // channels 2 and 3. The locates wait for the end of the sweep and must
+      // still move the windows.
+      wait_window(8, 600);
+      commit_now(4'hC);
+      wait_after_strobe(2);
+      locate(13, {32'h0002_0000, 16'h0});
+      locate(12, {32'h0003_0010, 16'h8000});
+      wait_frames(1);
+      wait_cued(64'h3 << 12, 20000);
+      set_target(12, -65536);
+      set_target(13, 65536);
+      u_score.must_play[12] = 1;
+      u_score.must_play[13] = 1;
+      commit(4'h1);
+      wait_frames(1);
+
       // Relocation of a stopped track by two blocks, windows overlapping
       set_target(43, 0);
       locate(43, {32'h0000_1000, 16'h0});
@@ -1012,6 +1043,8 @@ module rauma_tb;
       rd_expect(track_reg(20, RAMP), 32'h0000_BEEF, 32'h0000_FFFF);
       set_fraction(20, 16'h1357);
       rd_expect(track_reg(20, POS_FRAC), 32'h0000_1357, 32'h0000_FFFF);
+      locate(20, {32'h0000_5000, 16'h1357});
+      rd_expect(track_reg(20, POS_INT), 32'h0000_5000);
       wr(track_reg(20, TARGET), 32'h0000_1234, SLVERR, 4'h3);
       rd_expect(track_reg(20, TARGET), 32'h0018_0000, 32'h001F_FFFF);
 
@@ -1248,6 +1281,28 @@ module rauma_tb;
         wait_applied();
         wait_unmuted(64'hF << first, 8);
       end
+
+      // First block of a span missing at the sweep. At +4.58 the span of
+      // track 52 covers window offsets 0 to 6, and the fill of offset 0 is
+      // held back past the next sweep. The track must be muted in that frame.
+      u_fabric.latency_low = 12;
+      u_fabric.latency_high = 60;
+      wait_cued('1, 60000);
+      begin
+        logic [31:0] index;
+        index = 32'h0002_4680 + 32'd8;
+        u_fabric.slow_tag = int'({6'd52, 3'(index[31:5] - 27'd3)});
+        set_target(52, 300000);
+        set_ramp(52, 0);
+        wait_after_strobe(1400);
+        locate(52, {index, 16'h4000});
+        commit_now(4'h8);
+        wait_applied();
+        wait_frames(1);
+        if (!last_muted[52]) fail("track 52 played with the first block of its span missing");
+        u_fabric.slow_tag = -1;
+        wait_unmuted(64'h1 << 52, 4);
+      end
     endtask
 
     // Strobe timing, interrupts and the register file
@@ -1276,6 +1331,8 @@ module rauma_tb;
       wr(16'h0034, 32'h1, SLVERR);
       wr(16'h2000, 32'h1, SLVERR);
       wr(16'h0002, 32'h1, SLVERR);
+      rd_expect(track_reg(5, RAMP) + 16'h2, 32'h0, '1, SLVERR);
+      wr(track_reg(5, TARGET) + 16'h1, 32'h1, SLVERR);
       rd_expect(ID, ID_VALUE);
 
       // A write and a read presented together: the write goes first
@@ -1505,6 +1562,25 @@ module rauma_tb;
       if (tdo_bits[31:0] !== IDCODE_VALUE)
         fail($sformatf("first IDCODE after trst_n %h", tdo_bits[31:0]));
 
+      // Test-Logic-Reset through TMS alone, with BYPASS loaded, selects IDCODE
+      u_tap.shift_ir(4'hF, ir);
+      u_tap.reset_logic();
+      u_tap.idle(1);
+      u_tap.shift_dr(32, '0, tdo_bits);
+      if (tdo_bits[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE after Test-Logic-Reset from BYPASS %h", tdo_bits[31:0]));
+
+      // Scans without a shift: Capture-IR to Exit1-IR loads the captured 0001
+      begin
+        logic [511:0] walk;
+        u_tap.shift_ir(4'hF, ir);
+        u_tap.run(6, 512'(6'b011011), '0, walk);
+        u_tap.run(5, 512'(5'b01101), '0, walk);
+        u_tap.shift_dr(32, '0, tdo_bits);
+        if (tdo_bits[31:0] !== IDCODE_VALUE)
+          fail($sformatf("IDCODE after an IR scan without a shift %h", tdo_bits[31:0]));
+      end
+
       // Pause states in both scans: IDCODE again, read in two halves
       begin
         logic [511:0] tms_bits, tdi_bits, bits;
@@ -1706,6 +1782,24 @@ module rauma_tb;
       next_strobe = cycle + 1200;
       last_strobe = cycle;
       strobe_run = 1;
+
+      // March C- ends on the all-zero background. Until the reload every
+      // kernel copy holds zeros and every lane plays silence.
+      for (int seg = 0; seg < 256; seg++) u_score.load_segment(seg, '0);
+      check_segment(0);
+      check_segment(255);
+      locate_all(SILENT_TRACKS);
+      wait_cued(SILENT_TRACKS, 30000);
+      for (int t = 0; t < 64; t++) ratios[t] = (t % 2 ? -1 : 1) * (65536 + 30000 * longint'(t % 4));
+      play(SILENT_TRACKS, ratios, 0);
+      wait_applied();
+      wait_unmuted(SILENT_TRACKS, 6);
+      wait_frames(1);
+      for (int t = 0; t < 64; t++) ratios[t] = 0;
+      play(SILENT_TRACKS, ratios, 0);
+      wait_applied();
+      wait_frames(1);
+
       load_kernel(0);
       locate_all(64'hFF);
       wait_cued(64'hFF, 30000);

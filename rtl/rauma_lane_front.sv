@@ -131,47 +131,79 @@ module rauma_lane_front (
 
   assign lane_busy = busy_q;
 
-  // ---------------------------------------------------------------- fill word register
-  // One word waits here until the core writes it into the sample cache (in a cycle without a sample read).
-  // Only the 48 meaningful bits of a word are kept (bits [31:24] and [63:56] are written as 0). A new word
-  // is accepted in the cycle the waiting one is taken, so words go in at one a cycle while the lane is idle.
+  // ---------------------------------------------------------------- fill word queue
+  // Words wait here until the core writes them into the sample cache (in a cycle without a sample read).
+  // Only the 48 meaningful bits of a word are kept (bits [31:24] and [63:56] are written as 0). The fetch
+  // predictor lies across the die, so the ready it sees is a register: the queue holds two words, and
+  // ready is high whenever a place is free at the start of the cycle. Words still go in at one
+  // a cycle while the lane is idle.
   logic        fv_q;
   logic [9:0]  faddr_q;
   logic [47:0] fdata_q;
+  logic        sv_q;
+  logic [9:0]  saddr_q;
+  logic [47:0] sdata_q;
   logic        fpush;
+  logic        head_load;
+  logic        head_refill;
+  logic        spare_load;
   logic        fclk;
+  logic        sclk;
 
-  assign fill_wr_ready = !fv_q || fq_take;
-  assign fpush = fill_wr_valid && fill_wr_ready;
+  // The spare is only ever taken while the head is, so an empty spare leaves room for one word.
+  assign fill_wr_ready = !sv_q;
+  assign fpush = fill_wr_valid && !sv_q;
+
+  assign head_load   = fpush && (!fv_q || fq_take);
+  assign spare_load  = fpush && fv_q && !fq_take;
+  assign head_refill = fq_take && sv_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fv_q <= 1'b0;
+      sv_q <= 1'b0;
     end else begin
-      if (fpush) begin
-        fv_q <= 1'b1;
-      end else if (fq_take) begin
-        fv_q <= 1'b0;
-      end
+      fv_q <= (fv_q && !fq_take) || head_load || head_refill;
+      sv_q <= (sv_q && !fq_take) || spare_load;
     end
   end
 
-  // The word register is written through a clock gate (enable = a word is accepted) instead of hold
-  // multiplexers. In test mode the gate is open and the register loads every cycle.
+  // Both places are written through clock gates (enable = a word is loaded) instead of hold
+  // multiplexers. In test mode the gates are open and the registers load every cycle.
   rauma_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (fpush),
+    .enable      (head_load || head_refill),
     .test_enable (test_mode),
     .gclk        (fclk)
+  );
+
+  rauma_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (test_mode),
+    .gclk        (sclk)
   );
 
   always_ff @(posedge fclk or negedge rst_n) begin
     if (!rst_n) begin
       faddr_q <= '0;
       fdata_q <= '0;
+    end else if (head_refill) begin
+      faddr_q <= saddr_q;
+      fdata_q <= sdata_q;
     end else begin
       faddr_q <= fill_wr_addr;
       fdata_q <= {fill_wr_data[55:32], fill_wr_data[23:0]};
+    end
+  end
+
+  always_ff @(posedge sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      saddr_q <= '0;
+      sdata_q <= '0;
+    end else begin
+      saddr_q <= fill_wr_addr;
+      sdata_q <= {fill_wr_data[55:32], fill_wr_data[23:0]};
     end
   end
 
@@ -298,7 +330,7 @@ module rauma_lane_front (
   logic       trigger;
   logic [2:0] tail_q;
 
-  assign trigger = busy_q || fv_q || kpend_q || bist_en;
+  assign trigger = busy_q || fv_q || sv_q || kpend_q || bist_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -89,4 +89,10 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 # ---------------------------------------------------------------- routing
 
+# The band across the wall of kernel copies is the block's narrowest
+# crossing, and global routing leaves some overflow there after repair. The
+# detailed router is the judge: any violation it leaves fails the flow's
+# checks, so global routing is told to accept its overflow and go on.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

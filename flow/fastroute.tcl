@@ -12,17 +12,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # The two halves meet only where the wall of kernel copies leaves room, in
-# the west region and the gatherer's strip. There Metal2 is given to the
-# global router at a lower reduction, so that it plans the crossings over
-# both upright layers instead of overflowing Metal4.
+# the west region, the channels between kernel copies and the gatherer's
+# strip. In a band across the wall Metal2 and Metal4 are given to the global
+# router at lower reductions, so that it plans the crossings over both
+# upright layers instead of overflowing one.
 source [file join [file dirname [info script]] outline.tcl]
 outline::measure
 lassign $outline::core core_x0 core_y0 core_x1 core_y1
 set band [expr {ceil($outline::kernel_height / $outline::row_height) * $outline::row_height + 120.0}]
 set low  [expr {$outline::middle - $band}]
 set high [expr {$outline::middle + $band}]
-set west_edge [expr {$core_x0 + $outline::west_width + $outline::west_reach}]
-set east_edge [expr {$core_x1 - $outline::gather_width - 20.0}]
-set_global_routing_region_adjustment [list $core_x0 $low $west_edge $high] -layer Metal2 -adjustment 0.30
-set_global_routing_region_adjustment [list $east_edge $low $core_x1 $high] -layer Metal2 -adjustment 0.30
-
+set_global_routing_region_adjustment [list $core_x0 $low $core_x1 $high] -layer Metal2 -adjustment 0.30
+set_global_routing_region_adjustment [list $core_x0 $low $core_x1 $high] -layer Metal4 -adjustment 0.05

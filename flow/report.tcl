@@ -29,7 +29,12 @@ if {$mode eq "func"} {
 
 # ---------------------------------------------------------------- timing
 
-# The sign-off mode's constraints at the slow corner.
+# The sign-off mode's constraints at the slow corner. Once the tree is
+# built, clocks are propagated and the port budgets count from its mean
+# arrival, as in the flow's own repair after the tree.
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $root/constraints/$mode.sdc
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route gds views signoff early equiv ci model bench clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff early equiv gate gate-bad ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -152,6 +152,26 @@ signoff:
 # The flow's last netlist against the RTL, with scan held off
 equiv: $(OUT_DIR)/final.gds
 	$(call prove_equal,$(RESULTS)/6_final.v,$(BUILD)/equiv,$(RTL_FILES))
+
+# ---------------------------------------------------------------- gate-level checks
+
+# Scan shift, reset from X and memory BIST on the flow's last netlist, each
+# followed by its broken inputs, which must be caught.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+STITCH_LOG    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
+GATE          = python3 tests/gate/run_gate.py
+
+gate: $(OUT_DIR)/final.gds
+	$(GATE) scan $(FINAL_NETLIST) $(STITCH_LOG) --work $(BUILD)/gatesim/scan
+	$(GATE) reset $(FINAL_NETLIST) --work $(BUILD)/gatesim/reset
+	$(GATE) mbist $(FINAL_NETLIST) --work $(BUILD)/gatesim/mbist
+
+gate-bad: $(OUT_DIR)/final.gds
+	$(GATE) scan $(FINAL_NETLIST) $(STITCH_LOG) --bad swap --work $(BUILD)/gatesim/scan-swap
+	$(GATE) scan $(FINAL_NETLIST) $(STITCH_LOG) --bad cut --work $(BUILD)/gatesim/scan-cut
+	$(GATE) scan $(FINAL_NETLIST) $(STITCH_LOG) --bad bypass --work $(BUILD)/gatesim/scan-bypass
+	$(GATE) reset $(FINAL_NETLIST) --bad noreset --work $(BUILD)/gatesim/reset-noreset
+	$(GATE) mbist $(FINAL_NETLIST) --fault 5 --work $(BUILD)/gatesim/mbist-fault
 
 early: $(OUT_DIR)/placed.def
 	signoff run $(CONFIG) --early $(OUT_DIR)/placed.def

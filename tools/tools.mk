@@ -23,6 +23,10 @@ FLOW_TOOLS = OPENROAD_EXE=$(ROUTER) OPENSTA_EXE=$(shell command -v sta)
 # $(call route_script,SCRIPT,LOG)
 route_script = $(ROUTER) -exit -threads $(THREADS) $(1) > $(2) 2>&1
 
+# The router's own repair options for the ECO stage: pad only endpoints
+# under the hold margin, and move no cell that is already placed.
+ECO_REPAIR_ARGS = -hold_missed_only -skip_cell_moves
+
 # ---------------------------------------------------------------- simulation and equivalence
 
 SIMULATOR   = poppy

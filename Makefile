@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route gds views signoff early equiv gate gate-bad ci model bench clean FORCE
+.PHONY: all synth floorplan place cts route gds eco views signoff early equiv gate gate-bad ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -45,6 +45,8 @@ PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/scan_stitch.tcl flow/post_glo
 CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
 GDS_INPUTS       = $(STAMP_DIR)/route.sha
+ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
+                   constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 define write_stamp
 	@mkdir -p $(@D)
@@ -58,6 +60,7 @@ $(STAMP_DIR)/place.sha:     $(PLACE_INPUTS) FORCE;     $(write_stamp)
 $(STAMP_DIR)/cts.sha:       $(CTS_INPUTS) FORCE;       $(write_stamp)
 $(STAMP_DIR)/route.sha:     $(ROUTE_INPUTS) FORCE;     $(write_stamp)
 $(STAMP_DIR)/gds.sha:       $(GDS_INPUTS) FORCE;       $(write_stamp)
+$(STAMP_DIR)/eco.sha:       $(ECO_INPUTS) FORCE;       $(write_stamp)
 
 # ---------------------------------------------------------------- synthesis
 
@@ -114,13 +117,35 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sha | $(RESULTS)/4_cts.odb
 	$(FLOW) do-route
 
-gds: $(OUT_DIR)/final.gds
+gds: $(OUT_DIR)/routed.gds
 
-$(OUT_DIR)/final.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
+$(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 	$(FLOW) do-finish do-gds
 	@mkdir -p $(OUT_DIR)
-	$(call report,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	$(call report,routed,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
 	cp $(RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------- ECO
+
+# The last timing misses are mended on the routed database, with the
+# parasitics of the routed layout and one corner per timing scene. The
+# result is the hand-off layout: its own results variant, DEF, GDS and
+# netlist.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+
+eco: $(OUT_DIR)/final.gds
+
+$(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
+	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco
+	SPEF=$(RESULTS)/6_final.spef DB=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) FLOW_DIR=$(CURDIR)/flow \
+	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$(ECO_RESULTS)/eco.log) \
+	    || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+
+$(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
+	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco.spef)
+	cp $(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------- hand-off views
 
@@ -130,16 +155,16 @@ $(OUT_DIR)/final.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 views: $(OUT_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	sed '/set_driving_cell/d' $(RESULTS)/6_final.sdc > $(RESULTS)/6_abstract.sdc
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_abstract.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_abstract.spef
+	cp $(ECO_RESULTS)/6_eco.odb $(RESULTS)/6_abstract.odb
+	cp $(ECO_RESULTS)/6_eco.spef $(RESULTS)/6_abstract.spef
 	for corner in slow typ fast; do \
 	    $(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=$$corner || exit 1; \
 	    cp $(RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
 	cp $(OUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	cp $(ECO_RESULTS)/6_eco.v $(VIEW_DIR)/$(TOP).v
+	cp $(ECO_RESULTS)/6_eco.spef $(VIEW_DIR)/$(TOP).spef
 	cp constraints/func.sdc constraints/rauma_src.sdc $(VIEW_DIR)/
 
 # ---------------------------------------------------------------- sign-off
@@ -151,13 +176,13 @@ signoff:
 
 # The flow's last netlist against the RTL, with scan held off
 equiv: $(OUT_DIR)/final.gds
-	$(call prove_equal,$(RESULTS)/6_final.v,$(BUILD)/equiv,$(RTL_FILES))
+	$(call prove_equal,$(ECO_RESULTS)/6_eco.v,$(BUILD)/equiv,$(RTL_FILES))
 
 # ---------------------------------------------------------------- gate-level checks
 
 # Scan shift, reset from X and memory BIST on the flow's last netlist, each
 # followed by its broken inputs, which must be caught.
-FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_NETLIST = $(ECO_RESULTS)/6_eco.v
 STITCH_LOG    = $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/base/3_1_place_gp_skip_io.log
 GATE          = python3 tests/gate/run_gate.py
 

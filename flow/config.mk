@@ -85,6 +85,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink
                                 -max_skew 0.30
 
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Repair after global routing timed the lanes' gated clocks so far off at
+# the fast corner that it padded cross-die paths with up to 3 ns they did
+# not need, and broke setup. Hold and setup are mended after the tree here
+# and on the routed database by the ECO stage, with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ---------------------------------------------------------------- routing

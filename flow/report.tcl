@@ -24,7 +24,7 @@ foreach size {1024x64 256x64 64x64} {
 read_db $::env(DB)
 
 if {$mode eq "func"} {
-    write_def $out/[dict get {place placed.def final final.def} $stage]
+    write_def $out/[dict get {place placed.def routed routed.def final final.def} $stage]
 }
 
 # ---------------------------------------------------------------- timing

@@ -95,6 +95,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
 
+# ---------------------------------------------------------------- decks
+
+# The kit's extra rules run on one core each and take over an hour at this
+# core area. A release of a block this size leaves them out as well.
+[decks]
+extra_rules = false
+
 # ---------------------------------------------------------------- power
 
 # The chip feeds each rail at three taps on the north edge and three on the

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route gds eco views signoff early equiv gate gate-bad ci model bench clean FORCE
+.PHONY: all synth floorplan place cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -40,12 +40,12 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk constraints/rauma
 FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.sha flow/config.mk flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
                    flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/bars.tcl
-PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/scan_stitch.tcl flow/post_global_place.tcl \
+PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/via_rc.tcl flow/extraction.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
                    flow/release_regions.tcl flow/buffer_trees.tcl flow/place_repair.tcl
 CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
 GDS_INPUTS       = $(STAMP_DIR)/route.sha
-ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
+ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/extract.tcl flow/extraction.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
                    constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 define write_stamp
@@ -127,8 +127,8 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------- ECO
 
-# The last timing misses are mended on the routed database, with the
-# parasitics of the routed layout and one corner per timing scene. The
+# The last timing misses are mended on the routed database, with its own
+# extraction and one corner per timing scene. The
 # result is the hand-off layout: its own results variant, DEF, GDS and
 # netlist.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
@@ -137,12 +137,15 @@ eco: $(OUT_DIR)/final.gds
 
 $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco
-	SPEF=$(RESULTS)/6_final.spef DB=$(RESULTS)/6_final.odb OUT=$(ECO_RESULTS) FLOW_DIR=$(CURDIR)/flow \
+	DB=$(RESULTS)/6_final.odb PREFIX=$(ECO_RESULTS)/6_final \
+	    $(call route_script,flow/extract.tcl,$(ECO_RESULTS)/extract.log) || { tail -20 $(ECO_RESULTS)/extract.log; exit 1; }
+	DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(ECO_RESULTS)/6_final_slow.spef SPEF_FAST=$(ECO_RESULTS)/6_final_fast.spef \
+	    OUT=$(ECO_RESULTS) FLOW_DIR=$(CURDIR)/flow \
 	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$(ECO_RESULTS)/eco.log) \
 	    || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
-	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco.spef)
+	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)
 	cp $(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
@@ -169,8 +172,15 @@ views: $(OUT_DIR)/final.gds
 
 # ---------------------------------------------------------------- sign-off
 
-signoff:
-	signoff run $(CONFIG)
+# The layout is rebuilt to its hand-off state first, and the project's own
+# checks run even where an earlier one fails, so that one call gives every
+# verdict. SIGNOFF_ARGS can add --record.
+signoff: $(OUT_DIR)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory gate || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- equivalence
 
@@ -197,6 +207,40 @@ gate-bad: $(OUT_DIR)/final.gds
 	$(GATE) scan $(FINAL_NETLIST) $(STITCH_LOG) --bad bypass --work $(BUILD)/gatesim/scan-bypass
 	$(GATE) reset $(FINAL_NETLIST) --bad noreset --work $(BUILD)/gatesim/reset-noreset
 	$(GATE) mbist $(FINAL_NETLIST) --fault 5 --work $(BUILD)/gatesim/mbist-fault
+
+# ---------------------------------------------------------------- power, IR drop and clock figures
+
+# The three workloads run on the flow's last netlist side by side, and
+# their activity gives the power of each, the full-load IR drop at the six
+# supply taps and, from the same layout, the clock figures.
+POWER_DIR  = $(BUILD)/power
+FINAL_DEF  = $(ECO_RESULTS)/6_eco.def
+FINAL_SPEF = $(ECO_RESULTS)/6_eco.spef
+WORKLOADS  = workload partial idle
+OPENROAD   = openroad -exit -no_splash -threads $(THREADS)
+
+power: $(OUT_DIR)/final.gds
+	@mkdir -p $(POWER_DIR)/sim
+	for test in $(WORKLOADS); do \
+	    SIM_THREADS=4 bash tools/power_sim.sh $(FINAL_NETLIST) $(POWER_DIR)/sim 8 $$test > $(POWER_DIR)/sim/$$test.run 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	cat $(POWER_DIR)/sim/*.run; test $$failed = 0
+	python3 scripts/power_sram.py $(FINAL_NETLIST) $(POWER_DIR)/sim $(POWER_DIR)/sram_power.tsv
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) OUT=$(POWER_DIR)/report \
+	    ACTIVITY="$(foreach test,$(WORKLOADS),$(test) $(POWER_DIR)/sim/$(test).saif)" \
+	    $(OPENROAD) scripts/power_report.tcl > $(POWER_DIR)/power_report.log 2>&1
+	python3 scripts/power_check.py --sim $(POWER_DIR)/sim --power $(POWER_DIR)/report \
+	    --sram $(POWER_DIR)/sram_power.tsv --summary $(POWER_DIR)/power_summary.rpt --pending signoff/pending
+	python3 scripts/ir_taps.py $(FINAL_DEF) $(POWER_DIR)/taps --toml $(CONFIG)
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ACTIVITY=$(POWER_DIR)/sim/workload.saif \
+	    SRAM_POWER=$(POWER_DIR)/sram_power.tsv TAPS=$(POWER_DIR)/taps OUT=$(POWER_DIR)/ir \
+	    $(OPENROAD) scripts/ir_report.tcl > $(POWER_DIR)/ir.log 2>&1
+	python3 scripts/ir_check.py $(POWER_DIR)/ir.log $(POWER_DIR)/ir --power $(POWER_DIR)/power_summary.rpt \
+	    --taps $(POWER_DIR)/taps --summary $(POWER_DIR)/ir_summary.rpt
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) OUT=$(POWER_DIR)/clock \
+	    $(OPENROAD) scripts/clock_report.tcl > $(POWER_DIR)/clock_report.log 2>&1
+	python3 scripts/clock_check.py $(POWER_DIR)/clock --summary $(POWER_DIR)/clock_summary.rpt
 
 early: $(OUT_DIR)/placed.def
 	signoff run $(CONFIG) --early $(OUT_DIR)/placed.def

@@ -67,6 +67,9 @@ export MACRO_PLACE_HALO              = 10 10
 export PLACE_DENSITY                 = 0.68
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/via_rc.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/via_rc.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/via_rc.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
@@ -76,6 +79,7 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # Port budgets follow the built tree, so timing repair waits for the
 # constraints to be read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/via_rc.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # The tree builder trades skew for slack unless bounded. The bound keeps
@@ -100,5 +104,8 @@ export SETUP_SLACK_MARGIN     = 0.0
 # detailed router is the judge: any violation it leaves fails the flow's
 # checks, so global routing is told to accept its overflow and go on.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/via_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/via_rc.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,9 +3,8 @@
 # Timing ECO on the routed and filled design
 # ----------------------------------------------------------------
 
-# Run by the router with DB, OUT and FLOW_DIR set, and with either SPEF
-# (one file for both corners) or SPEF_SLOW and SPEF_FAST. HOLD_MARGIN,
-# SETUP_MARGIN (ns) and ECO_REPAIR_ARGS are optional.
+# Run by the router with DB, SPEF_SLOW, SPEF_FAST, OUT and FLOW_DIR set.
+# HOLD_MARGIN, SETUP_MARGIN (ns) and ECO_REPAIR_ARGS are optional.
 set out      $::env(OUT)
 set root     [file normalize [file join $::env(FLOW_DIR) ..]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -46,12 +45,15 @@ remove_fillers
 
 # ---------------------------------------------------------------- parasitics
 
+# The corner parasitics come from a session of their own (extract.tcl),
+# with the technology LEF's cut resistances. The platform's RC settings
+# serve only the estimates of new wires.
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 
 # A parasitics file older than the database belongs to an earlier layout.
 foreach corner {slow fast} {
-    set variable SPEF_[string toupper $corner]
-    set spef [expr {[info exists ::env($variable)] ? $::env($variable) : $::env(SPEF)}]
+    set spef $::env(SPEF_[string toupper $corner])
     if {[file mtime $spef] < [file mtime $::env(DB)]} {
         error "$spef is older than $::env(DB)"
     }
@@ -258,12 +260,12 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out/6_eco.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_eco.spef
+extract_corners $platform/lef/sg13g2_tech.lef $platform/rcx_patterns.rules $out/6_eco
 
 # ---------------------------------------------------------------- timing after
 
-read_spef $out/6_eco.spef
+foreach corner {slow fast} {
+    read_spef -name rc_$corner $out/6_eco_$corner.spef
+}
 report_parasitic_annotation
-report_scenes "Slack after the ECO, on the flow's extraction"
+report_scenes "Slack after the ECO"

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------
 // rauma_lane_front.sv
-// Ungated lane front and clock-gate enable
+// Lane front registers and clock-gate enable
 // ----------------------------------------------------------------
 
 module rauma_lane_front (
@@ -72,10 +72,26 @@ module rauma_lane_front (
   logic [18:0] ddx_q;
   logic [16:0] dgain_q;
 
-  // The payload is loaded every cycle (no hold): the core only looks at it while dv_q is high.
+  logic        dclk;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       dv_q <= 1'b0;
+    else
+      dv_q <= desc_valid;
+  end
+
+  // The core reads the payload only while dv_q is high, so it is loaded
+  // only in the cycle a descriptor arrives.
+  rauma_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (desc_valid),
+    .test_enable (test_mode),
+    .gclk        (dclk)
+  );
+
+  always_ff @(posedge dclk or negedge rst_n) begin
+    if (!rst_n) begin
       dtrack_q <= '0;
       dmute_q <= 1'b0;
       dbase_q <= '0;
@@ -84,7 +100,6 @@ module rauma_lane_front (
       ddx_q <= '0;
       dgain_q <= '0;
     end else begin
-      dv_q <= desc_valid;
       dtrack_q <= desc_track;
       dmute_q <= desc_mute;
       dbase_q <= desc_base;
@@ -213,25 +228,40 @@ module rauma_lane_front (
 
   // ---------------------------------------------------------------- kernel host input register
   // The kernel port comes from the core port across the die, so it gets a whole cycle of wire here
-  // and reaches the kernel request one cycle later. Loaded every cycle (no hold).
+  // and reaches the kernel request one cycle later. The address and data are read only in the cycle
+  // after their valid, so the gate loads them only then.
   logic        kernel_write_valid_q;
   logic [7:0]  kernel_write_address_q;
   logic [63:0] kernel_write_data_q;
   logic        kernel_read_valid_q;
   logic [7:0]  kernel_read_address_q;
+  logic        kiclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kernel_write_valid_q <= 1'b0;
-      kernel_write_address_q <= '0;
-      kernel_write_data_q <= '0;
       kernel_read_valid_q <= 1'b0;
-      kernel_read_address_q <= '0;
     end else begin
       kernel_write_valid_q <= kw_valid;
+      kernel_read_valid_q <= kr_valid;
+    end
+  end
+
+  rauma_clock_gate u_kinput_gate (
+    .clk         (clk),
+    .enable      (kw_valid || kr_valid),
+    .test_enable (test_mode),
+    .gclk        (kiclk)
+  );
+
+  always_ff @(posedge kiclk or negedge rst_n) begin
+    if (!rst_n) begin
+      kernel_write_address_q <= '0;
+      kernel_write_data_q <= '0;
+      kernel_read_address_q <= '0;
+    end else begin
       kernel_write_address_q <= kw_addr;
       kernel_write_data_q <= kw_data;
-      kernel_read_valid_q <= kr_valid;
       kernel_read_address_q <= kr_addr;
     end
   end
@@ -245,8 +275,16 @@ module rauma_lane_front (
   logic [7:0]  kaddr_q;
   logic [63:0] kdata_q;
   logic        kclk;
+  logic        kqclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_kreq_gate (
+    .clk         (clk),
+    .enable      (kernel_write_valid_q || kernel_read_valid_q || kpend_q),
+    .test_enable (test_mode),
+    .gclk        (kqclk)
+  );
+
+  always_ff @(posedge kqclk or negedge rst_n) begin
     if (!rst_n) begin
       kpend_q <= 1'b0;
       kwrite_q <= 1'b0;
@@ -299,7 +337,17 @@ module rauma_lane_front (
   assign run_inc = (run_q == 16'hFFFF) ? run_q : (run_q + 16'd1);
   assign first_tap = core_tap_retire && (!fr_any_q || frame_start);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Nothing changes here without a tap, a frame start or a frame in progress.
+  logic cclk;
+
+  rauma_clock_gate u_cycles_gate (
+    .clk         (clk),
+    .enable      (core_tap_retire || frame_start || fr_any_q),
+    .test_enable (test_mode),
+    .gclk        (cclk)
+  );
+
+  always_ff @(posedge cclk or negedge rst_n) begin
     if (!rst_n) begin
       fr_any_q <= 1'b0;
       run_q <= '0;

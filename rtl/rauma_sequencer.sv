@@ -136,7 +136,6 @@ module rauma_sequencer (
       sweep_busy  <= 1'b0;
       frame_start <= 1'b0;
       strobe_err  <= 1'b0;
-      frame_count <= '0;
     end else begin
       if (frame_accept)
         sweep_busy <= 1'b1;
@@ -144,9 +143,23 @@ module rauma_sequencer (
         sweep_busy <= 1'b0;
       frame_start <= frame_run & (frame_cycle == 11'd0);
       strobe_err  <= strobe_rise & ~frame_open;
-      if (frame_accept)
-        frame_count <= frame_count + 32'd1;
     end
+  end
+
+  logic count_clk;
+
+  rauma_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (strobe_rise),
+    .test_enable (test_mode),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_count <= '0;
+    else if (frame_accept)
+      frame_count <= frame_count + 32'd1;
   end
 
   // ---------------------------------------------------------------
@@ -333,6 +346,20 @@ module rauma_sequencer (
   // Pipeline registers
   // ---------------------------------------------------------------
 
+  // Each stage from state to descriptor has its own clock gate, open while
+  // a valid entry is in the stage before it or in the stage itself. The
+  // stage then loads its bubble after the last entry as before, and holds
+  // while the pipeline is empty.
+  logic               state_clk;
+  logic               step_clk;
+  logic               ratio_clk;
+  logic               advance_clk;
+  logic               scale_clk;
+  logic               span_clk;
+  logic               product_clk;
+  logic               offset_clk;
+  logic               desc_clk;
+
   logic               read_valid;
   logic [5:0]         read_track;
   logic               read_loaded;
@@ -470,7 +497,14 @@ module rauma_sequencer (
   assign ram_ramp   = access_loaded ? motion_dout[57:42] : '0;
   assign ram_pos    = access_loaded ? pos_dout[47:0]     : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (access_valid | state_valid),
+    .test_enable (test_mode),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_valid   <= 1'b0;
       state_track   <= '0;
@@ -494,7 +528,14 @@ module rauma_sequencer (
   // Ramp step
   // ---------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (state_valid | step_valid),
+    .test_enable (test_mode),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid   <= 1'b0;
       step_track   <= '0;
@@ -537,7 +578,14 @@ module rauma_sequencer (
       ratio_next = step_ratio;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_ratio_gate (
+    .clk         (clk),
+    .enable      (step_valid | ratio_valid),
+    .test_enable (test_mode),
+    .gclk        (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
     if (!rst_n) begin
       ratio_valid   <= 1'b0;
       ratio_track   <= '0;
@@ -569,7 +617,14 @@ module rauma_sequencer (
   assign ratio_negated = -ratio_new;
   assign ratio_moving  = (ratio_new != 21'sd0) | (ratio_target != ratio_new);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (ratio_valid | advance_valid),
+    .test_enable (test_mode),
+    .gclk        (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_valid     <= 1'b0;
       advance_track     <= '0;
@@ -680,7 +735,14 @@ module rauma_sequencer (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (advance_valid | scale_valid),
+    .test_enable (test_mode),
+    .gclk        (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid     <= 1'b0;
       scale_track     <= '0;
@@ -714,7 +776,14 @@ module rauma_sequencer (
 
   assign scale_base = scale_pos[47:16] - {25'd0, scale_half_less};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (scale_valid | span_valid),
+    .test_enable (test_mode),
+    .gclk        (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge rst_n) begin
     if (!rst_n) begin
       span_valid  <= 1'b0;
       span_track  <= '0;
@@ -761,7 +830,14 @@ module rauma_sequencer (
 
   assign offset_product = {8'd0, product_low} + {product_high, 8'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (span_valid | product_valid),
+    .test_enable (test_mode),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid  <= 1'b0;
       product_track  <= '0;
@@ -787,7 +863,14 @@ module rauma_sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (product_valid | offset_valid),
+    .test_enable (test_mode),
+    .gclk        (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_valid  <= 1'b0;
       offset_track  <= '0;
@@ -821,7 +904,14 @@ module rauma_sequencer (
 
   assign offset_issue = offset_valid & offset_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_desc_gate (
+    .clk         (clk),
+    .enable      (offset_valid | (|desc_valid)),
+    .test_enable (test_mode),
+    .gclk        (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_valid <= '0;
       desc_track <= '0;
@@ -847,23 +937,42 @@ module rauma_sequencer (
   // Muted tracks
   // ---------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic muted_clk;
+  logic collect_clk;
+
+  rauma_clock_gate u_muted_gate (
+    .clk         (clk),
+    .enable      (frame_end | mute_event),
+    .test_enable (test_mode),
+    .gclk        (muted_clk)
+  );
+
+  always_ff @(posedge muted_clk or negedge rst_n) begin
     if (!rst_n) begin
-      muted_frame <= '0;
-      muted       <= '0;
-      mute_event  <= 1'b0;
+      muted      <= '0;
+      mute_event <= 1'b0;
+    end else if (frame_end) begin
+      muted      <= muted_frame;
+      mute_event <= |muted_frame;
     end else begin
-      if (frame_end) begin
-        muted      <= muted_frame;
-        mute_event <= |muted_frame;
-      end else begin
-        mute_event <= 1'b0;
-      end
-      if (frame_accept)
-        muted_frame <= '0;
-      else if (offset_issue & win_mute)
-        muted_frame[offset_track] <= 1'b1;
+      mute_event <= 1'b0;
     end
+  end
+
+  rauma_clock_gate u_collect_gate (
+    .clk         (clk),
+    .enable      (strobe_rise | offset_valid),
+    .test_enable (test_mode),
+    .gclk        (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk or negedge rst_n) begin
+    if (!rst_n)
+      muted_frame <= '0;
+    else if (frame_accept)
+      muted_frame <= '0;
+    else if (offset_issue & win_mute)
+      muted_frame[offset_track] <= 1'b1;
   end
 
   // ---------------------------------------------------------------
@@ -920,7 +1029,16 @@ module rauma_sequencer (
                         muted[host_track],
                         cued[host_track]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic host_clk;
+
+  rauma_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_valid | (host_state != HOST_IDLE)),
+    .test_enable (test_mode),
+    .gclk        (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_state <= HOST_IDLE;
       host_rdata <= '0;
@@ -1020,11 +1138,9 @@ module rauma_sequencer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      locate_read    <= 1'b0;
-      port_track     <= '0;
-      locate_valid   <= 1'b0;
-      locate_track   <= '0;
-      locate_pos_int <= '0;
+      locate_read  <= 1'b0;
+      port_track   <= '0;
+      locate_valid <= 1'b0;
     end else begin
       locate_read  <= locate_start;
       locate_valid <= locate_read;
@@ -1032,10 +1148,25 @@ module rauma_sequencer (
         port_track <= locate_pick;
       else if (host_read_staged)
         port_track <= host_track;
-      if (locate_read) begin
-        locate_track   <= port_track;
-        locate_pos_int <= stage_int;
-      end
+    end
+  end
+
+  logic locate_clk;
+
+  rauma_clock_gate u_locate_gate (
+    .clk         (clk),
+    .enable      (locate_read),
+    .test_enable (test_mode),
+    .gclk        (locate_clk)
+  );
+
+  always_ff @(posedge locate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locate_track   <= '0;
+      locate_pos_int <= '0;
+    end else begin
+      locate_track   <= port_track;
+      locate_pos_int <= stage_int;
     end
   end
 
@@ -1047,7 +1178,18 @@ module rauma_sequencer (
 
   assign commit_clear = access_valid & access_apply;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every flag write follows a write-back, a sweep access, a locate or a
+  // host access, so the gate opens only on those.
+  logic flag_clk;
+
+  rauma_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (ratio_valid | access_valid | locate_read | host_valid),
+    .test_enable (test_mode),
+    .gclk        (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_valid   <= '0;
       mask          <= '0;

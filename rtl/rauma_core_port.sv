@@ -6,6 +6,7 @@
 module rauma_core_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         req,
   input  logic         req_write,
@@ -102,8 +103,17 @@ module rauma_core_port (
   logic        op_write;
   logic [15:0] op_addr;
   logic [31:0] op_wdata;
+  logic        capture_clk;
+  logic        access_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (req_synced & ~ack),
+    .test_enable (test_mode),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_write <= 1'b0;
       op_addr  <= '0;
@@ -166,7 +176,15 @@ module rauma_core_port (
   // Access sequence
   // ---------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Idle without a request, the sequence holds every register.
+  rauma_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (req_synced | (state != PORT_IDLE)),
+    .test_enable (test_mode),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= PORT_IDLE;
       host_valid     <= 1'b0;

@@ -8,6 +8,7 @@ module rauma_enable_monitor #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_mode,
     input  logic              frame_start,
     input  logic [MACROS-1:0] mem_enable,
     input  logic              host_busy,
@@ -63,7 +64,17 @@ module rauma_enable_monitor #(
     // Frame sums
     // The start pulse and the enables travel through the same two stages,
     // so a frame's count covers exactly the cycles from one start to the next.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sums change only at a start or while a macro is enabled.
+    logic sum_clk;
+
+    rauma_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (start_count_q | (active_q != '0)),
+      .test_enable (test_mode),
+      .gclk        (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             enables_sum       <= '0;
             host_sum          <= '0;

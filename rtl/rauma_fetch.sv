@@ -146,8 +146,18 @@ module rauma_fetch (
   logic [2:0]  check_extent;
   logic [26:0] check_low;
   logic [7:0]  check_held;
+  logic        check_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The check and update stages load only while an entry enters or leaves
+  // them, as the sequencer stages do.
+  rauma_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (query_valid | check_valid),
+    .test_enable (test_mode),
+    .gclk        (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid        <= 1'b0;
       check_moving       <= 1'b0;
@@ -205,8 +215,16 @@ module rauma_fetch (
   logic [26:0] update_move;
   logic        update_fast_reverse;
   logic        update_reverse;
+  logic        update_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rauma_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (check_valid | update_valid),
+    .test_enable (test_mode),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_mute            <= 1'b0;
       update_valid        <= 1'b0;
@@ -453,7 +471,16 @@ module rauma_fetch (
 
   assign done_any = |done_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic done_clk;
+
+  rauma_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      ((|fill_done_valid) | done_any),
+    .test_enable (test_mode),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_pending <= '0;
       for (int k = 0; k < 8; k++)
@@ -605,8 +632,6 @@ module rauma_fetch (
     if (!rst_n) begin
       req_state    <= REQ_IDLE;
       issue_track  <= '0;
-      issue_low    <= '0;
-      issue_offset <= '0;
     end else begin
       case (req_state)
         REQ_IDLE: begin
@@ -617,8 +642,6 @@ module rauma_fetch (
         end
         REQ_SLOT: begin
           if (issue_read) begin
-            issue_low    <= read_low;
-            issue_offset <= pick_offset;
             if (pick_found && !issue_conflict) begin
               req_state <= REQ_ISSUE;
             end else begin
@@ -643,21 +666,54 @@ module rauma_fetch (
     end
   end
 
-  // Request registers take the reset synchronously, so that req_valid
-  // never falls within a cycle.
-  always_ff @(posedge clk) begin
+  logic slot_look_clk;
+  logic request_clk;
+
+  rauma_clock_gate u_slot_look_gate (
+    .clk         (clk),
+    .enable      (req_state == REQ_SLOT),
+    .test_enable (test_mode),
+    .gclk        (slot_look_clk)
+  );
+
+  always_ff @(posedge slot_look_clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_low    <= '0;
+      issue_offset <= '0;
+    end else if (issue_read) begin
+      issue_low    <= read_low;
+      issue_offset <= pick_offset;
+    end
+  end
+
+  // Request registers take the reset synchronously, so that req_valid
+  // never falls within a cycle. The payload gate opens in reset for the
+  // same reason.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       req_valid <= 1'b0;
+    else if (port_issue)
+      req_valid <= 1'b1;
+    else if (req_ready)
+      req_valid <= 1'b0;
+  end
+
+  rauma_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      ((req_state == REQ_ISSUE) | ~rst_n),
+    .test_enable (test_mode),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (!rst_n) begin
       req_track <= '0;
       req_block <= '0;
       req_tag   <= '0;
     end else if (port_issue) begin
-      req_valid <= 1'b1;
       req_track <= issue_track;
       req_block <= issue_low + {24'd0, issue_offset};
       req_tag   <= {issue_track, port_slot};
-    end else if (req_ready) begin
-      req_valid <= 1'b0;
     end
   end
 
@@ -666,17 +722,35 @@ module rauma_fetch (
   // ---------------------------------------------------------------
 
   logic [63:0] cued_previous;
+  logic        cued_changed;
+  logic        cue_clk;
 
+  // The cued flags change only in the cycle after a slot port write.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cued_changed <= 1'b0;
+      fetch_busy   <= 1'b0;
+    end else begin
+      cued_changed <= port_valid;
+      fetch_busy   <= drop_mode | beat_valid | req_valid | (req_state != REQ_IDLE)
+                    | check_valid | update_valid | done_any | ~&slot_full;
+    end
+  end
+
+  rauma_clock_gate u_cue_gate (
+    .clk         (clk),
+    .enable      (cued_changed | cue_event),
+    .test_enable (test_mode),
+    .gclk        (cue_clk)
+  );
+
+  always_ff @(posedge cue_clk or negedge rst_n) begin
     if (!rst_n) begin
       cued_previous <= '0;
       cue_event     <= 1'b0;
-      fetch_busy    <= 1'b0;
     end else begin
       cued_previous <= cued;
       cue_event     <= |(cued & ~cued_previous);
-      fetch_busy    <= drop_mode | beat_valid | req_valid | (req_state != REQ_IDLE)
-                     | check_valid | update_valid | done_any | ~&slot_full;
     end
   end
 

@@ -111,8 +111,29 @@ module rauma_mbist (
     assign next_element = element + 3'd1;
     assign next_down    = (next_element == 3'd3) | (next_element == 3'd4);
 
+    // ---------------------------------------------------------------- clock gates
+    // The controller and its results change only during a run or at a start
+    // request. The bus also runs through the active trail, so it settles on
+    // the idle values before its clock stops.
+    logic run_clk;
+    logic bus_clk;
+
+    rauma_clock_gate u_run_gate (
+      .clk         (clk),
+      .enable      (running | (start_synced ^ start_seen)),
+      .test_enable (test_mode),
+      .gclk        (run_clk)
+    );
+
+    rauma_clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (bist_active),
+      .test_enable (test_mode),
+      .gclk        (bus_clk)
+    );
+
     // ---------------------------------------------------------------- sequencing
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
             wait_count <= '0;
@@ -187,15 +208,24 @@ module rauma_mbist (
     end
 
     // ---------------------------------------------------------------- broadcast bus
+    // The selects leave reset at 0 and take 1 a cycle later, so they stay
+    // on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_256 <= 1'b0;
+            select_64  <= 1'b0;
+        end else begin
+            select_256 <= (address[9:8] == 2'd0);
+            select_64  <= (address[9:6] == 4'd0);
+        end
+    end
+    always_ff @(posedge bus_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_men    <= 1'b0;
             bist_wen    <= 1'b0;
             bist_ren    <= 1'b0;
             bist_addr   <= '0;
             bist_data   <= 1'b0;
-            select_256  <= 1'b0;
-            select_64   <= 1'b0;
             bist_check  <= 1'b0;
             bist_expect <= 1'b0;
         end else begin
@@ -204,8 +234,6 @@ module rauma_mbist (
             bist_ren    <= (state == MARCH) & op_read;
             bist_addr   <= address;
             bist_data   <= op_value;
-            select_256  <= (address[9:8] == 2'd0);
-            select_64   <= (address[9:6] == 4'd0);
             // for a read the data bit is the expected value, checked one cycle on
             bist_check  <= bist_men & bist_ren;
             bist_expect <= bist_data;
@@ -217,7 +245,7 @@ module rauma_mbist (
 
     // ---------------------------------------------------------------- fail capture
     // bist_fail answers a read four cycles after its address left the bus
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bus_clk or negedge rst_n) begin
         if (!rst_n) begin
             address_check  <= '0;
             address_collar <= '0;
@@ -231,7 +259,7 @@ module rauma_mbist (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_flag <= '0;
             for (int m = 0; m < MACROS; m++) begin

@@ -388,6 +388,7 @@ module rauma_src #(
     ) u_enable_monitor (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .test_mode         (test_mode),
         .frame_start       (frame_start),
         .mem_enable        (mem_enable),
         .host_busy         (host_busy),
@@ -399,6 +400,7 @@ module rauma_src #(
     rauma_core_port u_core_port (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .req              (host_req),
         .req_write        (host_req_write),
         .req_addr         (host_req_addr),

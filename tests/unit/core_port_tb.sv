@@ -56,6 +56,7 @@ module core_port_tb;
   rauma_core_port dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .req              (req),
     .req_write        (req_write),
     .req_addr         (req_addr),

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth floorplan place cts route gds eco views signoff early equiv gate gate-bad ci model bench clean FORCE
+.PHONY: all synth gating floorplan place cts route gds eco views signoff early equiv gate gate-bad ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -73,6 +73,16 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cells_by_unit.py $@ $(TOP) > $(SYNTH_DIR)/cells_by_unit.rpt
 	cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+# ---------------------------------------------------------------- clock gating
+
+# Core flops that no clock gate reaches, by unit. About 370 stay on the
+# free clock, so the limit leaves a small margin.
+UNGATED_LIMIT = 400
+
+gating: $(SYNTH_DIR)/$(TOP).v
+	python3 scripts/ungated_flops.py $< --limit $(UNGATED_LIMIT) > $(SYNTH_DIR)/ungated_flops.rpt; \
+	    status=$$?; cat $(SYNTH_DIR)/ungated_flops.rpt; exit $$status
 
 # ---------------------------------------------------------------- layout
 

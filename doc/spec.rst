@@ -724,8 +724,12 @@ measured.
 10.3  Clock gating
 ------------------
 
-Clock gates (``rauma_clock_gate``) sit at three depths. Every gate is forced
-on in test mode.
+Every group of core registers that does not load in every cycle has its own
+clock gate (``rauma_clock_gate``), and every gate is forced on in test mode.
+A pipeline stage is enabled while a valid entry is in the stage or in the
+one before it, so it still loads the bubble after its last entry. The gates
+are listed below. The enables come from registers through at most a few
+levels of logic.
 
 ===================  ===============================================================
 Gate                 Enabled while
@@ -735,15 +739,33 @@ Lane                 The lane has a descriptor queued or a tap in flight, a fill
                      tail for its last macro access. It also clocks the lane's two
                      SRAMs.
 Kernel and MAC       Taps of the lane are in stages A to H.
+Lane front           A descriptor or kernel access arrives, a kernel request is
+                     pending, or a tap retires in a frame (lane cycle count).
+Sequencer stages     One gate per stage from the state stage to the descriptor.
+Sequencer state      Track flags on a write-back, sweep access, locate or host
+                     access. Muted flags, frame count, host access and locate
+                     registers on their own events.
+Fetch stages         Window check and update, block reports from the lanes, slot
+                     look-up, request payload and cue flags, each on its own event.
 Gatherer and fetch   A result, window update or fill event of that group of eight
                      tracks is being written.
+Core port            A host request is open.
+Memory BIST          A run is active or starting. The broadcast bus also runs for
+                     the four cycles of the active trail.
+Enable monitor       A frame starts or a macro is enabled.
 ===================  ===============================================================
 
-With transport stopped only the strobe timer, the slot timer, the motion mask,
-the AXI front end and, for the eight slot cycles of each frame, the output
-register are clocked, so the beats still carry every held value. The targets
-are standard-cell power of at most 15 % of full load at idle and 25 % at
-partial load. Neither is yet measured.
+With transport stopped, 370 core flops of the synthesized netlist are still
+clocked in every cycle. They are the strobe and slot timers, the sweep read
+stage and state SRAM port, the busy count and gate enable of each lane (13 a
+lane), the fill beat register of the fetch predictor with its request scan,
+the synchronizers and status levels of the core port, the BIST start detector
+and the input stage of the enable monitor. The fill beat register (106 flops)
+is not gated because ``fill_tvalid`` arrives half a cycle into the cycle,
+which is too late for a gate enable. The output register is clocked only in
+the eight slot cycles of each frame, so the beats still carry every held
+value. The targets are standard-cell power of at most 15 % of full load at
+idle and 25 % at partial load. Neither is yet measured on a layout.
 
 11  Test
 ========

@@ -680,7 +680,7 @@ module rauma_fetch (
     if (!rst_n) begin
       issue_low    <= '0;
       issue_offset <= '0;
-    end else if (issue_read) begin
+    end else if (req_state == REQ_SLOT && issue_read) begin
       issue_low    <= read_low;
       issue_offset <= pick_offset;
     end

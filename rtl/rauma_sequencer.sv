@@ -1164,7 +1164,7 @@ module rauma_sequencer (
     if (!rst_n) begin
       locate_track   <= '0;
       locate_pos_int <= '0;
-    end else begin
+    end else if (locate_read) begin
       locate_track   <= port_track;
       locate_pos_int <= stage_int;
     end

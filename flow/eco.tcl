@@ -121,6 +121,10 @@ global_route -start_incremental
 # mean arrival. Options that only the router takes come from ECO_REPAIR_ARGS.
 set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
 
+# The extracted wires break slew and load limits on some long nets that the
+# estimates kept within them.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack_scene $scene max }]]
 if {$worst_setup * 1e9 < $setup_margin} {
@@ -203,7 +207,9 @@ foreach name [dict keys $touched] {
 }
 puts "ECO nets routed again: $rerouted"
 
-global_route -end_incremental
+# The band across the wall of kernel copies keeps some overflow, as in the
+# flow's own global routing, and the detailed router is the judge.
+global_route -end_incremental -allow_congestion
 
 # ---------------------------------------------------------------- detailed routing
 

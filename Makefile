@@ -138,10 +138,19 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 # ---------------------------------------------------------------- ECO
 
 # The last timing misses are mended on the routed database, with its own
-# extraction and one corner per timing scene. The
-# result is the hand-off layout: its own results variant, DEF, GDS and
-# netlist.
+# extraction and one corner per timing scene. Wires that the first round
+# routes can break slew limits once extracted, so a second round starts
+# from the first one's database and parasitics. The result is the hand-off
+# layout: its own results variant, DEF, GDS and netlist.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+
+# $(call eco_round,DB,SPEF_PREFIX,OUT)
+define eco_round
+	@mkdir -p $(3)
+	DB=$(1) SPEF_SLOW=$(2)_slow.spef SPEF_FAST=$(2)_fast.spef OUT=$(3) FLOW_DIR=$(CURDIR)/flow \
+	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$(3)/eco.log) \
+	    || { tail -20 $(3)/eco.log; exit 1; }
+endef
 
 eco: $(OUT_DIR)/final.gds
 
@@ -149,10 +158,8 @@ $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco
 	DB=$(RESULTS)/6_final.odb PREFIX=$(ECO_RESULTS)/6_final \
 	    $(call route_script,flow/extract.tcl,$(ECO_RESULTS)/extract.log) || { tail -20 $(ECO_RESULTS)/extract.log; exit 1; }
-	DB=$(RESULTS)/6_final.odb SPEF_SLOW=$(ECO_RESULTS)/6_final_slow.spef SPEF_FAST=$(ECO_RESULTS)/6_final_fast.spef \
-	    OUT=$(ECO_RESULTS) FLOW_DIR=$(CURDIR)/flow \
-	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$(ECO_RESULTS)/eco.log) \
-	    || { tail -20 $(ECO_RESULTS)/eco.log; exit 1; }
+	$(call eco_round,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final,$(ECO_RESULTS)/round1)
+	$(call eco_round,$(ECO_RESULTS)/round1/6_eco.odb,$(ECO_RESULTS)/round1/6_eco,$(ECO_RESULTS))
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
 	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)
@@ -231,10 +238,11 @@ OPENROAD   = openroad -exit -no_splash -threads $(THREADS)
 
 power: $(OUT_DIR)/final.gds
 	@mkdir -p $(POWER_DIR)/sim
-	for test in $(WORKLOADS); do \
+	pids=""; for test in $(WORKLOADS); do \
 	    SIM_THREADS=4 bash tools/power_sim.sh $(FINAL_NETLIST) $(POWER_DIR)/sim 8 $$test > $(POWER_DIR)/sim/$$test.run 2>&1 & \
+	    pids="$$pids $$!"; \
 	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(POWER_DIR)/sim/*.run; test $$failed = 0
 	python3 scripts/power_sram.py $(FINAL_NETLIST) $(POWER_DIR)/sim $(POWER_DIR)/sram_power.tsv
 	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) OUT=$(POWER_DIR)/report \

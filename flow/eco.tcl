@@ -20,8 +20,8 @@ set libraries(fast) [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach size {1024x64 256x64 64x64} {
     set name RM_IHPSG13_1P_${size}_c2_bm_bist
     read_lef $sram/lef/$name.lef
-    lappend libraries(slow) $sram/lib/${name}_slow_1p08V_125C.lib
-    lappend libraries(fast) $sram/lib/${name}_fast_1p32V_m55C.lib
+    lappend libraries(slow) $platform/lib/${name}_slow_1p08V_125C.lib
+    lappend libraries(fast) $platform/lib/${name}_fast_1p32V_m55C.lib
 }
 foreach corner {slow fast} {
     foreach library $libraries($corner) {
@@ -275,3 +275,4 @@ foreach corner {slow fast} {
 }
 report_parasitic_annotation
 report_scenes "Slack after the ECO"
+report_check_types -max_slew -max_capacitance -violators

@@ -16,10 +16,12 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The layout is timed with the platform's Liberty, which sign-off reads as
+# well. The kit's own files are a later release with other tables.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach size {1024x64 256x64 64x64} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty $platform/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_db $::env(DB)
 

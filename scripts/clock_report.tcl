@@ -15,10 +15,11 @@ file mkdir $out
 # The platform's technology LEF holds the via rules that the router's DEF names.
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Timed with the platform's Liberty, as sign-off times the layout
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach size {1024x64 256x64 64x64} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_def $::env(DEF)
 

@@ -11,9 +11,9 @@ Rauma-SRC Power, IR Drop and Clock Figures
 1  Layout and Method
 ====================
 
-Every figure below belongs to the routed layout of commit ``3f05bd3``, as the
-CI run in a fresh clone left it (final DEF, netlist and SPEF of the layout
-flow, core 3850.08 um wide). A figure of another layout is marked as such.
+Every figure below belongs to the routed layout of run ``clock gating`` (RTL
+of commit ``7f756e1``, flow and ECO of commit ``0977cad``): the final DEF,
+netlist and parasitics of the ECO stage, core 3725.28 um wide.
 
 Switching activity comes from the top-level testbench, run on the routed
 netlist with the kit's cell and SRAM models and without timing. The RTL runs
@@ -35,7 +35,7 @@ Idle          ``+test=idle``       transport stopped, the host reads track state
 Power is computed by OpenSTA at the typical corner (1.20 V, 25 C) with the
 functional-mode constraints, propagated clocks and the extracted parasitics.
 Every cell pin takes the activity of its net. The only pins without activity
-are the inputs of the 92 antenna diodes, which the netlist does not hold.
+are the inputs of the antenna diodes, which the netlist does not hold.
 
 OpenSTA weighs each clock-pin energy of an SRAM macro by the product of the
 probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN``, as if they were
@@ -43,7 +43,7 @@ independent, and so puts the macros at 21.1 mW at full load. The SRAM power
 below instead counts every read and write at the macro pins in the window and
 charges its energy from the kit's typical Liberty (91.8 pJ for a sample-cache
 read, 49.6 pJ for a kernel read), with leakage added. The IR analysis uses
-the same counted power.
+the same counted power. The commands are ``make power``.
 
 2  Power
 ========
@@ -56,41 +56,30 @@ them that OpenSTA books to the clock network.
 Workload      Cells (mW)  Clock group   SRAM (mW)   Total (mW)  Cells / full     Target  Result
                           (mW)                                  load
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
-Full load     102.6       25.5          58.0        160.6       100 %            --      --
-Partial load  43.7        15.2          3.8         47.5        42.6 %           25 %    miss
-Idle          38.0        14.5          0.01        38.0        37.1 %           15 %    miss
+Full load     79.2        19.9          58.0        137.2       100 %            --      --
+Partial load  16.5        8.8           3.8         20.3        20.8 %           25 %    pass
+Idle          11.5        7.9           0.01        11.5        14.5 %           15 %    pass
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
 
 At full load the SRAM power divides into 28.2 mW for the eight sample caches,
 29.3 mW for the eight kernel copies and 0.55 mW for the two state SRAMs.
 Leakage is below 0.05 mW in every workload.
 
-2.1  Cause of the Misses
-------------------------
+2.1  Clock Gating
+-----------------
 
-Both misses have one cause. In every workload 4,807 core flops are clocked in
-every cycle, where the Rauma-SRC Specification (section 10.3) expects only
-the strobe and slot timers, the motion mask and the AXI front end. At idle the
-sequential cells take 22.7 mW and the clock group 14.5 mW of the 38.0 mW,
-while the logic between them takes 0.8 mW. The flops on the ungated core
-clock are listed by unit below.
+On the layout of commit ``3f05bd3``, before the clock gating of the units,
+4,807 core flops were clocked in every cycle in every workload, and cells
+took 37.1 % of full-load power at idle and 42.6 % at partial load. The
+pipeline stages, fetch stages, core port, memory BIST and enable monitor now
+sit behind gates enabled by their valids (Rauma-SRC Specification, section
+10.3), which leaves 370 core flops on the free clock in the synthesized
+netlist (``make gating``). At idle the clock group, which is mostly the tree
+up to the 605 clock gates, now takes 7.9 mW of the 11.5 mW, and sequential
+cells 2.9 mW.
 
-=====================  ===========  =====================
-Unit                   Core flops   Clocked in every cycle
-=====================  ===========  =====================
-``u_sequencer``        7,372        1,878
-``g_lane[k].u_lane``   15,331       1,736 (217 a lane)
-``u_fetch``            3,510        502
-``u_mbist``            287          287
-``u_core_port``        233          233
-``u_enable_monitor``   155          155
-``u_gather``           1,744        12
-=====================  ===========  =====================
-
-The targets need idle cell power below 15.4 mW and partial-load cell power
-below 25.6 mW, so most of these flops must move behind clock gates. The 275
-control-clock flops of ``u_regfile`` run at half rate, and the 220 TAP flops
-run on TCK, which the bench toggles at 20 MHz throughout.
+The idle figure passes with 0.5 points to spare. The simulation has no
+delays, so glitch power is not counted in any workload (section 7).
 
 3  SRAM Enable Duty
 ===================
@@ -117,7 +106,7 @@ of them while a host read of a core register was open at the AXI port, so no
 macro is enabled outside host access.
 
 4  Static IR Drop
-=================
+================
 
 The grid is fed at the six taps of each rail, which are found from the
 rail's TopMetal1 bars in the DEF at 1/6, 1/2 and 5/6 of the core width, so
@@ -126,26 +115,25 @@ they follow the outline. The taps of this layout are listed below.
 ====  ===============================================  ==================
 Rail  Taps, x (um)                                     y (um), north, south
 ====  ===============================================  ==================
-VDD   661.84, 1945.20, 3228.56                         2633.20, 32.58
-VSS   661.84, 1945.20, 3228.56                         2617.20, 16.58
+VDD   641.04, 1882.80, 3124.56                         2546.26, 32.58
+VSS   641.04, 1882.80, 3124.56                         2530.26, 16.58
 ====  ===============================================  ==================
 
 The drop is solved by OpenROAD's power grid analysis at full-load power
-(160.6 mW), at the typical corner, with the sheet and via resistances of the
+(137.0 mW), at the typical corner, with the sheet and via resistances of the
 technology LEF. The results are given below.
 
 ====  ============  ==========  ==========  ===================  ======  ======
 Rail  Average (mV)  Worst (mV)  Worst (%)   Worst node (um)      Limit   Result
 ====  ============  ==========  ==========  ===================  ======  ======
-VDD   5.56          7.23        0.60        (2688.0, 551.9)      1.6 %   pass
-VSS   5.66          7.70        0.64        (91.7, 1840.6)       1.6 %   pass
+VDD   4.67          6.80        0.57        (2446.1, 461.2)      1.6 %   pass
+VSS   4.46          6.50        0.54        (2556.5, 2143.3)     1.6 %   pass
 ====  ============  ==========  ==========  ===================  ======  ======
 
-The worst drops agree with the mesh estimate of the Rauma-SRC Specification
-(section 10.2, 7.2 mV), but
-the worst nodes do not lie midway between taps at mid-height. The VDD node
-lies in the south half between the middle and east taps, and the VSS node at
-the west edge beside the state SRAMs.
+The worst drops lie below the mesh estimate of the Rauma-SRC Specification
+(section 10.2, 7.2 mV). Both worst nodes lie in the lane streets between the
+middle and east taps, the VDD node in the south street and the VSS node in
+the north one, on the Metal1 rails.
 
 5  Clock Figures
 ================
@@ -164,13 +152,15 @@ as cells.
 ==========================================  ==================
 Figure                                      Value
 ==========================================  ==================
-Core area                                   9.882 mm2
+Core area                                   9.238 mm2
 Macro area                                  2.958 mm2
-Standard-cell area                          3.049 mm2
-Cells over the free core area               44.0 %
-Cells over the core area                    30.9 %
-Cells and macros over the core area         60.8 %
+Standard-cell area                          3.088 mm2
+Cells over the free core area               49.2 %
+Cells over the core area                    33.4 %
+Cells and macros over the core area         65.4 %
 ==========================================  ==================
+
+The placed design of the same run held 63.5 %.
 
 5.2  Insertion Delay
 --------------------
@@ -181,10 +171,10 @@ pins is given below.
 =========  =========  =========  =========  ==========  =========
 Clock      Sinks      Count      Min (ns)   Mean (ns)   Max (ns)
 =========  =========  =========  =========  ==========  =========
-clk_core   registers  28,636     2.939      3.082       3.255
-clk_core   SRAMs      18         2.814      2.863       2.909
-clk_ctrl   registers  277        0.686      0.690       0.693
-tck        registers  222        0.656      0.670       0.676
+clk_core   registers  29,110     2.678      2.823      3.658
+clk_core   SRAMs      18         2.502      2.600      2.893
+clk_ctrl   registers  277        0.704      0.716      0.725
+tck        registers  222        0.563      0.571      0.578
 =========  =========  =========  =========  ==========  =========
 
 5.3  Port-Register Skew
@@ -198,9 +188,9 @@ clock is given below.
 =========  ======  =========  =========  =========
 Clock      Count   Skew (ns)  Min (ns)   Max (ns)
 =========  ======  =========  =========  =========
-clk_core   376     0.264      2.956      3.220
-clk_ctrl   97      0.006      0.686      0.693
-tck        10      0.009      0.668      0.676
+clk_core   376     0.315      2.719      3.034
+clk_ctrl   97      0.019      0.704      0.723
+tck        10      0.007      0.569      0.576
 =========  ======  =========  =========  =========
 
 6  Checks
@@ -224,9 +214,9 @@ Clock figures          ``clock_report.tcl``,           a register clock pin with
                        ``clock_check.py``              without registers or port registers
 =====================  ==============================  =================================================
 
-Given the open items, a power ratio over its target is reported as a listed
-miss and passes only while the open items name it (``idle_power``,
-``partial_power``).
+A power ratio over its target is reported as a miss, and passes only while
+the open items name it (``idle_power``, ``partial_power``). Neither is named
+now, since both pass.
 
 7  Limitations
 ==============
@@ -234,8 +224,8 @@ miss and passes only while the open items name it (``idle_power``,
 The simulation has no delays, so glitch power in the logic is not counted.
 The bench runs TCK at 20 MHz in every workload, which a chip that holds TCK
 does not. Nets that stay unknown through the whole window carry no switching
-(600 TAP nets in every run, and 29,383 more at partial load in the datapaths
-of lanes 2 to 7, which never run in that test). The SRAM power is the counted
+(601 nets in every run, most of them in the TAP, and 29,170 at partial load,
+which adds the datapaths of lanes 2 to 7 that never run in that test). The SRAM power is the counted
 access energy and leakage, without the small energy of clock edges while a
 macro is disabled. The grid analysis solves the drawn grid with the LEF's via
 resistance per cut and no package or bump resistance.

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth gating floorplan place cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
+.PHONY: all synth gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -116,6 +116,10 @@ $(OUT_DIR)/placed.def: $(RESULTS)/3_place.odb flow/report.tcl flow/picture.tcl
 	$(call report,place,$(RESULTS)/3_place.odb)
 	DEF=$(abspath $@) PNG=$(abspath $(OUT_DIR))/placed.png $(PICTURE) flow/picture.tcl \
 	    > $(OUT_DIR)/place_picture.log 2>&1
+
+# The README's picture, scaled down from the placed layout's
+picture: $(OUT_DIR)/placed.def
+	convert $(OUT_DIR)/placed.png -resize 960x -colors 64 doc/images/layout.png
 
 cts: $(RESULTS)/4_cts.odb
 

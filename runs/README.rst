@@ -10,8 +10,12 @@ Runs
 
 Every layout run of the full design that reached a stage is listed below,
 with the slow-corner figures of the func mode from the flow's own reports.
-The ``placement`` rows come from the CI run of commit ``3f05bd3``.
-The record ``placement.rst`` describes the causes and fixes between them.
+The ``placement`` rows come from the CI run of commit ``3f05bd3``, the
+``63 % outline`` rows from the netlist of commit ``82dc8d3`` (record
+``outline.rst``), ``first ECO`` from commit ``8865ed4``, ``LEF via values``
+from commit ``bfbbd9f`` and ``clock gating`` from commit ``7f756e1`` with the
+two-round ECO of commit ``0977cad`` (record ``eco.rst``). The record
+``placement.rst`` describes the causes and fixes of the first rows.
 
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 Run                Stage     WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Cells      Cell area
@@ -19,11 +23,24 @@ Run                Stage     WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    C
 first placement    place     -8.503     -15207     -0.70      not run   --     155,617    not kept
 placement          place     +0.131     0          -0.712     not run   --     139,011    2.85 mm2
 placement          route     +0.257     0          -0.048     17,079    0      151,682    3.05 mm2
+63 % outline       place     +0.223     0          --         not run   --     --         --
+63 % outline       route     -0.011     --         -0.058     11,875    0      154,150    --
+first ECO          place     +0.196     0          -0.711     not run   --     140,409    2.89 mm2
+first ECO          route     -0.822     -0.905     -0.987     15,089    0      152,044    3.06 mm2
+first ECO          ECO       +0.064     0          +0.049     --        0      152,557    3.07 mm2
+LEF via values     place     +0.183     0          -0.719     not run   --     140,327    2.89 mm2
+LEF via values     route     -0.217     -0.296     -0.714     12,421    0      153,115    3.07 mm2
+clock gating       place     +0.119     0          -0.714     not run   --     141,701    2.90 mm2
+clock gating       route     +0.134     0          -0.789     15,710    0      153,543    3.08 mm2
+clock gating       ECO       +0.242     0          +0.108     --        0      154,192    3.09 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
-Overflow is the global router's last count of tracks over capacity (on
-9,214 gcell edges). The detailed router still ended with no violation. The
-placed figures use placement parasitics and the routed ones the flow's
-extraction. The routed row's hold figure is the flow's. Sign-off's timing
-group on an earlier routed layout read -0.332 ns of hold into the SRAM data
-pins (see the record).
+Overflow is the global router's last count of tracks over capacity. The
+detailed router ended with no violation in every run. The placed figures use
+placement parasitics with ideal clocks, the routed and ECO figures the
+extracted layout with propagated clocks. Up to the ``first ECO`` rows the
+extraction gave each via a tenth of the technology LEF's resistance, which
+read setup and hold better than sign-off (record ``eco.rst``); the ``first
+ECO`` row of the ECO stage also used the kit's Liberty release, where the
+later rows use the platform's, as sign-off does. Sign-off's own figures for
+each layout are in the records and in ``signoff.csv``.

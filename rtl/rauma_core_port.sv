@@ -216,6 +216,7 @@ module rauma_core_port (
               ack_err <= 1'b1;
             end else if (kernel_write) begin
               kw_valid <= 1'b1;
+              state    <= PORT_KERNEL;
             end else begin
               kr_valid <= 1'b1;
               state    <= PORT_KERNEL;
@@ -236,8 +237,9 @@ module rauma_core_port (
         end
         PORT_KERNEL: begin
           if (kr_done) begin
-            ack_kseg_rdata <= kr_data;
-            state          <= PORT_RESPOND;
+            if (kernel_read)
+              ack_kseg_rdata <= kr_data;
+            state <= PORT_RESPOND;
           end
         end
         PORT_RESPOND: begin

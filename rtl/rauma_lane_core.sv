@@ -207,7 +207,7 @@ module rauma_lane_core (
       end else if (act_next) begin
         km_addr_q <= x_next[23:16];
       end
-      hr_a_q <= kq_take && !kq_write;
+      hr_a_q <= kq_take;
       hr_b_q <= hr_a_q;
       hr_c_q <= hr_b_q;
     end
@@ -217,6 +217,9 @@ module rauma_lane_core (
   assign km_wen = km_wen_q;
   assign km_ren = km_ren_q;
   assign km_addr = km_addr_q;
+  // Done of a host read or write, one cycle after the macro edge that
+  // performs it. A write is answered only then, so that a core reset before
+  // it leaves the access unanswered.
   assign kr_done = hr_c_q;
 
   // ---------------------------------------------------------------- sample macro pins

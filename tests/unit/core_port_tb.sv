@@ -157,6 +157,8 @@ module core_port_tb;
       kw_count++;
       kw_last_addr = kw_addr;
       kw_last_data = kw_data;
+      repeat (3) @(negedge clk);
+      kr_done = 1'b1;
     end
     if (kr_valid) begin
       repeat (3) @(negedge clk);

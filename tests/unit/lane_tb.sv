@@ -367,6 +367,14 @@ module lane_tb;
         tick(1);
         kw_valid = 1'b0;
         kw_data = {$urandom, $urandom};
+        t0 = cycle;
+        while (!kr_done && (cycle - t0 < 50)) begin
+          tick(1);
+        end
+        if (!kr_done) begin
+          $display("ERROR %0d: no kr_done after a kernel write", cycle);
+          errors = errors + 1;
+        end
         tick(1);
       end else if (op == "R") begin
         n = $sscanf(line, "%s %h %h", op, addr, data);

@@ -1716,9 +1716,7 @@ module rauma_tb;
 
     // Core reset at each cycle of a KSEG_WRITE. The core reset keeps KSEG_LO
     // and KSEG_HI, so every attempt writes the same word, each into its own
-    // segment. The design answers OKAY to a write whose lane write the reset
-    // cut just after the core acknowledged it. That case is printed as a miss
-    // rather than failed, so that the run keeps its other checks. Segment 0 is
+    // segment. A write answered OKAY must be in lane 0's copy. Segment 0 is
     // where the reset leaves the lanes' kernel address, so a stray write after
     // the reset would land there.
     static task automatic kernel_cut_part();
@@ -1763,8 +1761,8 @@ module rauma_tb;
             u_score.load_segment(80 + offset, word);
           end else if (got == real_kernel[80 + offset]) begin
             early++;
-            $display("MISS offset %0d: KSEG_WRITE answered OKAY, lane 0 keeps the old word of segment %0d",
-                     offset, 80 + offset);
+            fail($sformatf("offset %0d: KSEG_WRITE answered OKAY, lane 0 keeps the old word of segment %0d",
+                           offset, 80 + offset));
           end else begin
             fail($sformatf("offset %0d: segment %0d reads %h after an OKAY write of %h", offset,
                            80 + offset, got, word));

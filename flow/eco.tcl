@@ -121,6 +121,38 @@ global_route -start_incremental
 # mean arrival. Options that only the router takes come from ECO_REPAIR_ARGS.
 set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
 
+# Timing repair after the tree took the input buffers of some host ports
+# away, and every port must reach its logic through a buffer. Clock ports
+# keep their trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} continue
+    lassign [$port getFirstPinLocation] found x y
+    set place [expr {$found ? [list [expr {double($x) / $units}] [expr {double($y) / $units}]] : {}}]
+    set buffer_args [list -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
+    if {$place ne {}} {
+        lappend buffer_args -location $place
+    }
+    insert_buffer {*}$buffer_args
+    incr port_buffers
+}
+puts "ECO port buffers added: $port_buffers"
+
 # The extracted wires break slew and load limits on some long nets that the
 # estimates kept within them.
 repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -1,0 +1,66 @@
+..
+   ----------------------------------------------------------------
+   signoff.rst
+   Run record of the whole sign-off runs
+   ----------------------------------------------------------------
+
+Whole Sign-off Runs
+===================
+
+First whole run: layout of run ``clock gating``
+-----------------------------------------------
+
+The first whole ``signoff run signoff/rauma_src.toml --record`` judged the
+routed layout of run ``clock gating`` (RTL of commit ``7f756e1``, flow and
+two-round ECO of commit ``0977cad``) in func, shift and mbist at the slow,
+typical and fast corners. It took 55 minutes and ended::
+
+    SIGNOFF OPEN rauma_src (not signed off): 27 passed; open: mutants, electrical;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+Its main figures are given below. The full list of checks is in
+``signoff/excerpts/whole_run_clock_gating.txt`` and the recorded figures in
+``runs/signoff.csv``.
+
+==================================  =====================
+Figure                              Value
+==================================  =====================
+Setup slack, worst mode and corner  +0.369 ns (func, slow)
+Hold slack, worst mode and corner   +0.025 ns (func, fast)
+Shift setup and hold                +1.995 ns, +0.025 ns
+Static IR drop                      0.28 % (3.33 mV)
+Router and DRC violations           0, 0
+LVS                                 pass
+Utilization                         65.4 %
+Port-register skew                  0.231 ns
+Lines, branches covered             98.9 %, 98.6 %
+Mutants caught, all modules         25 of 30 (26 needed)
+==================================  =====================
+
+Two items were open, and both stood in ``signoff/pending``.
+
+- ``electrical``: one pin over the slew limit in every mode and corner
+  (lane 6, ``kernel_write_data_q[24]`` D, 4.597 ns against 2.507 ns at the
+  slow corner), on a net that the ECO's design repair made and the router
+  took round the kernel wall. The item ``port_buffers`` also failed: 12
+  host ports met logic with no buffer, because timing repair after the tree
+  had removed their input buffers.
+- ``mutants``: 25 of 30 caught over all modules, against 26. The survivors
+  are a compare that the mutation leaves equivalent, two never-reset flops
+  whose reset value the running clock restores at the first edge, a staging
+  gate's clock inverted where nothing reads the register in the next cycle,
+  and lane 6's clock gate held open, which costs only power
+  (``runs/mutants.rst``).
+
+The mutant draw's new bench test, which cuts a KSEG_WRITE with a core reset
+at each cycle of its transfer, found a write answered OKAY that lane 0 never
+wrote. It was fixed in the RTL (commit ``95e438a``), so this layout's RTL is
+not the final one.
+
+Next fixes
+----------
+
+The ECO now buffers every signal port that meets logic directly (commit
+``f1de8d4``), and the layout is rebuilt from the fixed RTL. The slew pin is
+left to the ECO's two rounds; a third attempt would need the wall crossing
+of that net to be planned, not only repaired.

@@ -45,7 +45,7 @@ PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/via_rc.tcl flow/extraction.tc
 CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
 GDS_INPUTS       = $(STAMP_DIR)/route.sha
-ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/extract.tcl flow/extraction.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
+ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/eco_mend.tcl flow/extract.tcl flow/extraction.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
                    constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 
 define write_stamp
@@ -142,10 +142,13 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 # ---------------------------------------------------------------- ECO
 
 # The last timing misses are mended on the routed database, with its own
-# extraction and one corner per timing scene. Wires that the first round
-# routes can break slew limits once extracted, so a second round starts
-# from the first one's database and parasitics. The result is the hand-off
-# layout: its own results variant, DEF, GDS and netlist.
+# extraction and one corner per timing scene. Wires that a round routes
+# can break slew limits once extracted, so each further round starts from
+# the one before it, with that round's database and parasitics, and first
+# sizes up the drivers that the extraction shows over the limit. Three
+# rounds are run, and a round whose starting layout meets every limit
+# writes it unchanged. The result is the hand-off layout: its own results
+# variant, DEF, GDS and netlist.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 
 # $(call eco_round,DB,SPEF_PREFIX,OUT)
@@ -163,7 +166,8 @@ $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	DB=$(RESULTS)/6_final.odb PREFIX=$(ECO_RESULTS)/6_final \
 	    $(call route_script,flow/extract.tcl,$(ECO_RESULTS)/extract.log) || { tail -20 $(ECO_RESULTS)/extract.log; exit 1; }
 	$(call eco_round,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final,$(ECO_RESULTS)/round1)
-	$(call eco_round,$(ECO_RESULTS)/round1/6_eco.odb,$(ECO_RESULTS)/round1/6_eco,$(ECO_RESULTS))
+	$(call eco_round,$(ECO_RESULTS)/round1/6_eco.odb,$(ECO_RESULTS)/round1/6_eco,$(ECO_RESULTS)/round2)
+	$(call eco_round,$(ECO_RESULTS)/round2/6_eco.odb,$(ECO_RESULTS)/round2/6_eco,$(ECO_RESULTS))
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
 	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)

@@ -33,7 +33,8 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-# The fillers' masters are noted before removal, so that the same ones refill.
+# The fillers' masters are noted before a repair removes them, so that the
+# same ones refill.
 set fill_masters {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -41,7 +42,6 @@ foreach inst [$block getInsts] {
         lappend fill_masters [$master getName]
     }
 }
-remove_fillers
 
 # ---------------------------------------------------------------- parasitics
 
@@ -78,6 +78,27 @@ dict for {mode corners} $scenes {
 }
 set_mode func
 
+# Pins over a limit, as the timer reports them with all parasitics
+# extracted. A limit of 0 is the Liberty's way of giving none (the SRAM
+# outputs) and is not counted.
+proc limit_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit]
+            && $limit > 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc slew_violators {} {
+    return [limit_violators -max_slew]
+}
+
 proc report_scenes {title} {
     puts $title
     puts [format "  %-12s %10s %10s %10s" scene "setup ns" "hold ns" "hold TNS"]
@@ -91,184 +112,29 @@ proc report_scenes {title} {
 
 report_scenes "Slack before the ECO"
 
-# ---------------------------------------------------------------- snapshot
-
-# Master, place and nets of every cell before repair
-proc cell_state {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
+# A round that finds nothing to mend keeps the layout as it is. Each change
+# routes nets again through the narrow gaps of the kernel wall, and a round
+# that only widened the repair's margins on a layout that met every limit
+# once left a short there.
+set worst_setup_before [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack_scene $scene max }]]
+set worst_hold_before  [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack_scene $scene min }]]
+set slew_before [llength [slew_violators]]
+set cap_before  [llength [limit_violators -max_capacitance]]
+set mend [expr {$worst_setup_before < 0 || $worst_hold_before < 0 || $slew_before > 0 || $cap_before > 0}]
+puts "ECO misses at the start: setup [format %.3f [expr {$worst_setup_before * 1e9}]] ns,\
+      hold [format %.3f [expr {$worst_hold_before * 1e9}]] ns, $slew_before pins over the slew limit,\
+      $cap_before over the load limit"
 
 # ---------------------------------------------------------------- repair
 
-# Global routing takes the layers that the database was routed on.
-set ::env(MIN_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set ::env(MAX_ROUTING_LAYER) [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-source $::env(FLOW_DIR)/fastroute.tcl
-
-global_route -start_incremental
-
-# The clock tree stays as built, because the port budgets count from its
-# mean arrival. Options that only the router takes come from ECO_REPAIR_ARGS.
-set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
-
-# Timing repair after the tree took the input buffers of some host ports
-# away, and every port must reach its logic through a buffer. Clock ports
-# keep their trees.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-set units [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set logic 1
-        }
-    }
-    if {!$logic} continue
-    lassign [$port getFirstPinLocation] found x y
-    set place [expr {$found ? [list [expr {double($x) / $units}] [expr {double($y) / $units}]] : {}}]
-    set buffer_args [list -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
-    if {$place ne {}} {
-        lappend buffer_args -location $place
-    }
-    insert_buffer {*}$buffer_args
-    incr port_buffers
-}
-puts "ECO port buffers added: $port_buffers"
-
-# The extracted wires break slew and load limits on some long nets that the
-# estimates kept within them.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
-set worst_setup [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack_scene $scene max }]]
-if {$worst_setup * 1e9 < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp -verbose {*}$extra
+if {$mend} {
+    source [file join $::env(FLOW_DIR) eco_mend.tcl]
+} else {
+    puts "ECO round: nothing to mend, the layout is written unchanged"
 }
 
-# Given sign-off's own parasitics, this session reads hold within a few
-# picoseconds of sign-off, so a small margin is enough.
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
-repair_timing -hold -hold_margin $hold_margin -verbose {*}$extra
+# ---------------------------------------------------------------- supplies
 
-# ---------------------------------------------------------------- placement of new and resized cells
-
-set added   0
-set resized 0
-set moved   0
-set locked  {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        incr resized
-    } elseif {[lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend locked $inst
-        $inst setPlacementStatus LOCKED
-    }
-}
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
-puts "ECO cells added $added, resized $resized, moved $moved, removed $removed"
-
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---------------------------------------------------------------- wires of changed nets
-
-# A cell that is new, resized or moved takes all its nets along, and a cell
-# whose pins only moved to other nets takes just those nets.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [cell_state $inst]
-    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
-    dict unset before $name
-    if {$old eq $now} continue
-    if {[lrange $old 0 2] ne [lrange $now 0 2]} {
-        set nets [concat [lindex $old 3] [lindex $now 3]]
-    } else {
-        set nets {}
-        foreach old_net [lindex $old 3] new_net [lindex $now 3] {
-            if {$old_net ne $new_net} { lappend nets $old_net $new_net }
-        }
-    }
-    foreach net $nets {
-        if {$net ne ""} { dict set touched $net 1 }
-    }
-}
-
-# Nets of removed cells
-dict for {name old} $before {
-    foreach net [lindex $old 3] {
-        if {$net ne ""} { dict set touched $net 1 }
-    }
-}
-
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "ECO nets routed again: $rerouted"
-
-# The band across the wall of kernel copies keeps some overflow, as in the
-# flow's own global routing, and the detailed router is the judge.
-global_route -end_incremental -allow_congestion
-
-# ---------------------------------------------------------------- detailed routing
-
-detailed_route -output_drc $out/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-set violations [detailed_route_num_drvs]
-set antennas   [check_antennas -report_file $out/6_eco_antennas.log]
-set unrouted   {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-puts "ECO router violations: $violations"
-puts "ECO antenna violations: $antennas"
-puts "ECO unrouted nets: [llength $unrouted] [lrange $unrouted 0 9]"
-if {$violations > 0 || $antennas > 0 || [llength $unrouted] > 0} {
-    write_db $out/6_eco_failed.odb
-    error "ECO routing is not clean: $violations violations, $antennas antenna violations,\
-           [llength $unrouted] unrouted nets"
-}
-
-# ---------------------------------------------------------------- fill and supplies
-
-filler_placement $fill_masters
 global_connect
 
 set unpowered 0

@@ -33,17 +33,21 @@ if {$mode eq "func"} {
 
 # The sign-off mode's constraints at the slow corner. Once the tree is
 # built, clocks are propagated and the port budgets count from its mean
-# arrival, as in the flow's own repair after the tree.
-if {$stage ne "place"} {
-    set ::clock_tree_built 1
-}
-read_sdc $root/constraints/$mode.sdc
+# arrival, as in the flow's own repair after the tree. The parasitics come
+# first, so that the mean arrival is that of the wired tree: read before
+# them, the constraints took as the core clock's port reference a register
+# clocked 0.40 ns later (3.361 against 2.962 ns), and read a hold miss of
+# 0.214 ns at the output ports that sign-off does not have.
 source $platform/setRC.tcl
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
+read_sdc $root/constraints/$mode.sdc
 
 set summary [open $out/${stage}_${mode}_summary.rpt w]
 puts $summary "stage            $stage"

@@ -14,7 +14,9 @@ The ``placement`` rows come from the CI run of commit ``3f05bd3``, the
 ``63 % outline`` rows from the netlist of commit ``82dc8d3`` (record
 ``outline.rst``), ``first ECO`` from commit ``8865ed4``, ``LEF via values``
 from commit ``bfbbd9f`` and ``clock gating`` from commit ``7f756e1`` with the
-two-round ECO of commit ``0977cad`` (record ``eco.rst``). The record
+two-round ECO of commit ``0977cad`` (record ``eco.rst``), and ``final RTL``
+from the RTL of commit ``95e438a`` with the flow and three-round ECO of
+commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"). The record
 ``placement.rst`` describes the causes and fixes of the first rows.
 
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
@@ -33,6 +35,9 @@ LEF via values     route     -0.217     -0.296     -0.714     12,421    0      1
 clock gating       place     +0.119     0          -0.714     not run   --     141,701    2.90 mm2
 clock gating       route     +0.134     0          -0.789     15,710    0      153,543    3.08 mm2
 clock gating       ECO       +0.242     0          +0.108     --        0      154,192    3.09 mm2
+final RTL          place     +0.284     0          -0.713     not run   --     141,907    2.91 mm2
+final RTL          route     -0.319     -0.319     -1.104     16,029    0      152,219    3.06 mm2
+final RTL          ECO       +0.110     0          +0.165     --        0      155,260    3.10 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 Overflow is the global router's last count of tracks over capacity. The

@@ -99,3 +99,56 @@ the limit (lane 6, ``kernel_write_data_q[24]``, 4.67 ns against 2.507 ns),
 on a net from one buffer to the lanes 2 and 6 on either side of the wall.
 Its timing after the ECO read setup +0.242 ns and fast hold +0.031 ns.
 The whole sign-off run of this layout is recorded in ``signoff.rst``.
+
+Final RTL
+---------
+
+The RTL of commit ``95e438a`` (the KSEG_WRITE answer after lane 0's write)
+was laid out from scratch by the flow of commit ``f1de8d4`` and then of
+commit ``266e8f5``, whose base stages are the same. The routed layout read
+func setup -0.319 ns and slow hold -1.104 ns in the flow's report.
+
+The worst hold miss of the routed layout, a scan path into lane 6's kernel
+write data, lies behind one clock net of the core tree: a ``buf_16`` above
+the kernel wall drives a leaf buffer below it over 6.26 mm of wire, which
+is routed round the wall's west end, and the leaf's slew reaches 2.39 ns at
+the slow corner. The clock tree synthesis groups sinks on both sides of the
+wall into one cluster. The ECO's hold repair mends the paths, but the tree
+itself keeps the long net; this is an open weakness of the layout, not
+mended by this run.
+
+Two changes to the ECO came out of the first rounds on this layout:
+
+- The post-route figures that a round prints after its own extraction do
+  not match what a fresh session reads from the same parasitic files, and
+  sign-off agrees with the fresh session. Each round therefore judges its
+  start from a fresh session, and the third round gives the judgement of
+  the second one's result.
+- Long nets that the repair buffers across the wall are routed round its
+  end, and their drivers break the slew limit once extracted. Each round
+  now first gives every driver over the slew limit the strongest cell of
+  its kind, with all parasitics still extracted, so the figures hold after
+  the change.
+
+A third round that repaired a met layout to its margins (one hold buffer,
+three sizes) left a Metal5 short in the gap of the kernel wall at x = 2082
+um and two antenna misses. A round whose start meets every setup, hold,
+slew and load limit now writes the layout unchanged.
+
+=================================  ==========  ==========  ==========
+Figure, ECO's fresh view           Round 1     Round 2     Round 3
+=================================  ==========  ==========  ==========
+Setup at the start (ns)            -1.123      -0.202      +0.110
+Hold at the start (ns)             -1.247      -0.415      +0.029
+Pins over the slew limit           165         12          0
+Pins over the load limit           96          6           0
+Drivers sized up for slew          68          7           --
+Port buffers added                 84          1           --
+Cells added, resized               3009, 1022  32, 32      none
+Router and antenna violations      0, 0        0, 0        --
+=================================  ==========  ==========  ==========
+
+Load-limit counts leave out the SRAM outputs, whose Liberty gives a limit
+of 0. The flow's report of the result reads func setup +0.110 ns and slow
+hold +0.165 ns, with 155,260 cells. Sign-off's figures for this layout are
+in ``signoff.rst``.

@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.sha flow/config.mk flow/outline.tcl flow/t
                    flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/bars.tcl
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/via_rc.tcl flow/extraction.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
                    flow/release_regions.tcl flow/buffer_trees.tcl flow/place_repair.tcl
-CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/post_cts.tcl
+CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/pre_cts.tcl flow/clock_split.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
 GDS_INPUTS       = $(STAMP_DIR)/route.sha
 ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/eco_mend.tcl flow/extract.tcl flow/extraction.tcl flow/fastroute.tcl constraints/rauma_src.sdc \
@@ -145,29 +145,39 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 # extraction and one corner per timing scene. Wires that a round routes
 # can break slew limits once extracted, so each further round starts from
 # the one before it, with that round's database and parasitics, and first
-# sizes up the drivers that the extraction shows over the limit. Three
-# rounds are run, and a round whose starting layout meets every limit
-# writes it unchanged. The result is the hand-off layout: its own results
+# sizes up the drivers that the extraction shows over the limit. Rounds
+# run until one finds nothing to mend in its fresh view of the layout,
+# which it then writes unchanged, up to ECO_ROUNDS. Should the last round
+# still mend, its layout is handed on with a warning, unconfirmed, and
+# sign-off judges it. The result is the hand-off layout: its own results
 # variant, DEF, GDS and netlist.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
-
-# $(call eco_round,DB,SPEF_PREFIX,OUT)
-define eco_round
-	@mkdir -p $(3)
-	DB=$(1) SPEF_SLOW=$(2)_slow.spef SPEF_FAST=$(2)_fast.spef OUT=$(3) FLOW_DIR=$(CURDIR)/flow \
-	    ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$(3)/eco.log) \
-	    || { tail -20 $(3)/eco.log; exit 1; }
-endef
+ECO_ROUNDS  = 5
 
 eco: $(OUT_DIR)/final.gds
 
 $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	@mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco
+	rm -rf $(ECO_RESULTS)/round* $(ECO_RESULTS)/6_eco*
 	DB=$(RESULTS)/6_final.odb PREFIX=$(ECO_RESULTS)/6_final \
 	    $(call route_script,flow/extract.tcl,$(ECO_RESULTS)/extract.log) || { tail -20 $(ECO_RESULTS)/extract.log; exit 1; }
-	$(call eco_round,$(RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final,$(ECO_RESULTS)/round1)
-	$(call eco_round,$(ECO_RESULTS)/round1/6_eco.odb,$(ECO_RESULTS)/round1/6_eco,$(ECO_RESULTS)/round2)
-	$(call eco_round,$(ECO_RESULTS)/round2/6_eco.odb,$(ECO_RESULTS)/round2/6_eco,$(ECO_RESULTS))
+	db=$(RESULTS)/6_final.odb; spef=$(ECO_RESULTS)/6_final; round=1; \
+	while :; do \
+	    out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
+	    DB=$$db SPEF_SLOW=$${spef}_slow.spef SPEF_FAST=$${spef}_fast.spef OUT=$$out FLOW_DIR=$(CURDIR)/flow \
+	        ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$$out/eco.log) \
+	        || { tail -20 $$out/eco.log; exit 1; }; \
+	    grep "^ECO misses at the start" $$out/eco.log; \
+	    if grep -q "^ECO round: nothing to mend" $$out/eco.log; then \
+	        echo "ECO: round $$round found nothing to mend"; break; \
+	    fi; \
+	    if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	        echo "ECO: WARNING round $$round still mended; its layout is not confirmed by a fresh view"; break; \
+	    fi; \
+	    db=$$out/6_eco.odb; spef=$$out/6_eco; round=$$((round + 1)); \
+	done; \
+	cp -p $$out/6_eco.odb $$out/6_eco.def $$out/6_eco.v $$out/6_eco.spef $$out/6_eco_slow.spef \
+	    $$out/6_eco_fast.spef $$out/eco.log $(ECO_RESULTS)/
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
 	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)

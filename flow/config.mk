@@ -79,7 +79,7 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # Port budgets follow the built tree, so timing repair waits for the
 # constraints to be read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/via_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # The tree builder trades skew for slack unless bounded. The bound keeps

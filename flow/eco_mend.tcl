@@ -52,6 +52,7 @@ foreach clock [all_clocks] {
 # cell of their kind while the parasitics are still all extracted ones:
 # a new size keeps the wire, so these figures hold after the change.
 set sized_up 0
+set slew_sizes [dict create]
 foreach name [slew_violators] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -69,11 +70,74 @@ foreach name [slew_violators] {
         if {$best ne $master} {
             puts "ECO slew: [get_full_name $driver] $master -> $best for $name"
             replace_cell $inst $best
+            dict set slew_sizes [get_full_name $inst] $best
             incr sized_up
         }
     }
 }
 puts "ECO drivers sized up for slew: $sized_up, left over the limit: [llength [slew_violators]]"
+
+# A net whose driver and loads face each other across the wall, and whose
+# wire the router took round an end of the wall because the gap between
+# them was full, can break the slew limit even from the strongest driver:
+# two buffers 0.3 mm apart across the wall were joined by 4.6 mm of wire.
+# Such a net gets a repeater at that end of the wall, on the driver's
+# side, which drives the loads beyond the wall, so that each half of the
+# way has a driver of its own.
+set units [$block getDbUnitsPerMicron]
+set wall {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+    set box [$inst getBBox]
+    lappend wall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[llength $wall] == 0} {
+    error "eco_mend.tcl: no kernel copies found"
+}
+set wall_x0 [tcl::mathfunc::min {*}[lmap box $wall { lindex $box 0 }]]
+set wall_y0 [tcl::mathfunc::min {*}[lmap box $wall { lindex $box 1 }]]
+set wall_x1 [tcl::mathfunc::max {*}[lmap box $wall { lindex $box 2 }]]
+set wall_y1 [tcl::mathfunc::max {*}[lmap box $wall { lindex $box 3 }]]
+set wall_middle [expr {($wall_y0 + $wall_y1) / 2}]
+
+set repeaters 0
+set repeated {}
+foreach name [slew_violators] {
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {$net eq "NULL" || [$net getName] in $repeated || [$net getWire] eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$found} continue
+    set north [expr {$driver_y >= $wall_middle}]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found && ($y >= $wall_middle) != $north} {
+            lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $far] == 0} continue
+    set box [[$net getWire] getBBox]
+    if {[$box xMin] < $wall_x0} {
+        set x [expr {$wall_x0 - 40 * $units}]
+    } elseif {[$box xMax] > $wall_x1} {
+        set x [expr {$wall_x1 + 20 * $units}]
+    } else {
+        continue
+    }
+    set y [expr {$north ? $wall_y1 + 20 * $units : $wall_y0 - 20 * $units}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -buffer_name wall_repeater -net_name wall_net \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    puts "ECO wall repeater for [$net getName], [llength $far] loads beyond the wall"
+    lappend repeated [$net getName]
+    incr repeaters
+}
+puts "ECO wall repeaters added: $repeaters"
 
 set units [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -112,6 +176,20 @@ if {$worst_setup * 1e9 < $setup_margin} {
 # picoseconds of sign-off, so a small margin is enough.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.03}]
 repair_timing -hold -hold_margin $hold_margin -verbose {*}$extra
+
+# The repairs may size a slew driver down again, as their estimates of the
+# new wires see no miss; the size that the extraction called for stands.
+foreach {name master} $slew_sizes {
+    set inst [get_cells -quiet [string map {"[" "\\[" "]" "\\]"} $name]]
+    if {[llength $inst] != 1} {
+        puts "ECO slew: driver $name was removed by the repairs"
+        continue
+    }
+    if {[get_property $inst ref_name] ne $master} {
+        puts "ECO slew: [get_full_name $inst] back to $master after repair"
+        replace_cell $inst $master
+    }
+}
 
 # ---------------------------------------------------------------- placement of new and resized cells
 

@@ -581,6 +581,12 @@ north and south for the supply bars and 20 um east and west make the block
 0.2 mm2 of cells after placement, so the routed design fills about 65 % of
 the core. The outline is fixed at RTL freeze.
 
+The kernel wall leaves the two streets joined only in the west region, the
+gaps between kernel copies and the gatherer's strip, and signal nets fill
+the gaps. The core clock tree is therefore built in two halves, north and
+south of the wall, each from its own buffer at the wall's west end, and
+only the two nets from the clock port to those buffers reach both halves.
+
 9.2  Placement
 --------------
 

@@ -16,7 +16,9 @@ The ``placement`` rows come from the CI run of commit ``3f05bd3``, the
 from commit ``bfbbd9f`` and ``clock gating`` from commit ``7f756e1`` with the
 two-round ECO of commit ``0977cad`` (record ``eco.rst``), and ``final RTL``
 from the RTL of commit ``95e438a`` with the flow and three-round ECO of
-commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"). The record
+commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"), and ``clock
+split`` from the same RTL with the clock split and ECO rounds of commit
+``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``). The record
 ``placement.rst`` describes the causes and fixes of the first rows.
 
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
@@ -38,6 +40,9 @@ clock gating       ECO       +0.242     0          +0.108     --        0      1
 final RTL          place     +0.284     0          -0.713     not run   --     141,907    2.91 mm2
 final RTL          route     -0.319     -0.319     -1.104     16,029    0      152,219    3.06 mm2
 final RTL          ECO       +0.110     0          +0.165     --        0      155,260    3.10 mm2
+clock split        place     +0.284     0          -0.713     not run   --     141,907    2.91 mm2
+clock split        route     +0.304     0          +0.011     19,221    0      152,964    3.07 mm2
+clock split        ECO       +0.137     0          +0.108     --        0      153,226    3.07 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 Overflow is the global router's last count of tracks over capacity. The

@@ -152,3 +152,43 @@ Load-limit counts leave out the SRAM outputs, whose Liberty gives a limit
 of 0. The flow's report of the result reads func setup +0.110 ns and slow
 hold +0.165 ns, with 155,260 cells. Sign-off's figures for this layout are
 in ``signoff.rst``.
+
+Clock split, wall repeaters and rounds until clean
+--------------------------------------------------
+
+On the layout with the split clock tree (record ``clock_tree.rst``) the
+three fixed rounds, and then up to five, left three pins over the slew
+limit whatever the driver's size. Each lay on a two-pin net from a buffer
+on one face of the wall to a load on the other, placed at the gap at x =
+2070 um, which the router took round the wall's west end (4,575 um for
+``net37259``). Sign-off's timing group on that layout failed the same
+three pins (worst ``rebuffer19524/A``, 2.786 ns against 2.507 ns). Two more
+changes followed (commit ``dac3e18``):
+
+- A net over the slew limit whose driver and loads lie on opposite faces
+  of the wall, and whose wire runs round an end of it, gets a ``buf_16``
+  repeater at that end on the driver's side, driving the loads beyond.
+- The hold repair sized some of the slew drivers back down, as its
+  estimates saw no miss; the sizes that the extraction called for are
+  restored after it.
+
+Rounds now run until one finds nothing to mend, up to five, and the
+round that finds nothing confirms the layout. On this layout:
+
+=================================  ==========  ==========  ==========
+Figure, ECO's fresh view           Round 1     Round 2     Round 3
+=================================  ==========  ==========  ==========
+Setup at the start (ns)            -0.445      +0.143      +0.137
+Hold at the start (ns)             -0.017      -0.002      +0.031
+Pins over the slew limit           183         15          0
+Pins over the load limit           103         4           0
+Drivers sized up for slew          82          6           --
+Wall repeaters added               8           3           --
+Port buffers added                 152         0           --
+Cells added, resized               245, 189    17, 15      none
+Router and antenna violations      0, 0        0, 0        --
+=================================  ==========  ==========  ==========
+
+The flow's report of the result reads func setup +0.137 ns and slow hold
++0.108 ns, with 153,226 cells. Sign-off's figures for this layout are in
+``signoff.rst``.

@@ -149,8 +149,10 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 # run until one finds nothing to mend in its fresh view of the layout,
 # which it then writes unchanged, up to ECO_ROUNDS. Should the last round
 # still mend, its layout is handed on with a warning, unconfirmed, and
-# sign-off judges it. The result is the hand-off layout: its own results
-# variant, DEF, GDS and netlist.
+# sign-off judges it. The router's violation report that goes with the
+# result is that of the last round that routed, or of the flow's own
+# routing if no round did. The result is the hand-off layout: its own
+# results variant, DEF, GDS and netlist.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 ECO_ROUNDS  = 5
 
@@ -162,6 +164,7 @@ $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	DB=$(RESULTS)/6_final.odb PREFIX=$(ECO_RESULTS)/6_final \
 	    $(call route_script,flow/extract.tcl,$(ECO_RESULTS)/extract.log) || { tail -20 $(ECO_RESULTS)/extract.log; exit 1; }
 	db=$(RESULTS)/6_final.odb; spef=$(ECO_RESULTS)/6_final; round=1; \
+	routed=$(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base/5_route_drc.rpt; \
 	while :; do \
 	    out=$(ECO_RESULTS)/round$$round; mkdir -p $$out; \
 	    DB=$$db SPEF_SLOW=$${spef}_slow.spef SPEF_FAST=$${spef}_fast.spef OUT=$$out FLOW_DIR=$(CURDIR)/flow \
@@ -171,13 +174,15 @@ $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	    if grep -q "^ECO round: nothing to mend" $$out/eco.log; then \
 	        echo "ECO: round $$round found nothing to mend"; break; \
 	    fi; \
+	    routed=$$out/6_eco_drc.rpt; \
 	    if [ $$round -ge $(ECO_ROUNDS) ]; then \
 	        echo "ECO: WARNING round $$round still mended; its layout is not confirmed by a fresh view"; break; \
 	    fi; \
 	    db=$$out/6_eco.odb; spef=$$out/6_eco; round=$$((round + 1)); \
 	done; \
 	cp -p $$out/6_eco.odb $$out/6_eco.def $$out/6_eco.v $$out/6_eco.spef $$out/6_eco_slow.spef \
-	    $$out/6_eco_fast.spef $$out/eco.log $(ECO_RESULTS)/
+	    $$out/6_eco_fast.spef $$out/eco.log $(ECO_RESULTS)/; \
+	cp -p $$routed $(ECO_RESULTS)/6_eco_drc.rpt
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
 	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)

@@ -11,8 +11,8 @@ Rauma-SRC Power, IR Drop and Clock Figures
 1  Layout and Method
 ====================
 
-Every figure below belongs to the routed layout of run ``final RTL`` (RTL
-of commit ``95e438a``, flow and ECO of commit ``266e8f5``): the final DEF,
+Every figure below belongs to the routed layout of run ``clock split`` (RTL
+of commit ``95e438a``, flow and ECO of commit ``dac3e18``): the final DEF,
 netlist and parasitics of the ECO stage, core 3725.28 um wide.
 
 Switching activity comes from the top-level testbench, run on the routed
@@ -56,9 +56,9 @@ them that OpenSTA books to the clock network.
 Workload      Cells (mW)  Clock group   SRAM (mW)   Total (mW)  Cells / full     Target  Result
                           (mW)                                  load
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
-Full load     79.5        19.4          58.0        137.5       100 %            --      --
-Partial load  16.3        8.4           3.8         20.0        20.5 %           25 %    pass
-Idle          11.2        7.5           0.01        11.2        14.1 %           15 %    pass
+Full load     78.3        19.1          58.0        136.3       100 %            --      --
+Partial load  15.8        8.1           3.8         19.6        20.2 %           25 %    pass
+Idle          10.8        7.2           0.01        10.8        13.7 %           15 %    pass
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
 
 At full load the SRAM power divides into 28.2 mW for the eight sample caches,
@@ -75,11 +75,11 @@ pipeline stages, fetch stages, core port, memory BIST and enable monitor now
 sit behind gates enabled by their valids (Rauma-SRC Specification, section
 10.3), which leaves 370 core flops on the free clock in the synthesized
 netlist (``make gating``). At idle the clock group, which is mostly the tree
-up to the 605 clock gates, takes 7.5 mW of the 11.2 mW (run ``final RTL``).
-On the layout of run ``clock gating`` it took 7.9 mW of 11.5 mW, and
-sequential cells 2.9 mW.
+up to the 605 clock gates, takes 7.2 mW of the 10.8 mW (run ``clock
+split``). On the layout of run ``clock gating`` it took 7.9 mW of 11.5 mW,
+and sequential cells 2.9 mW.
 
-The idle figure passes with 0.9 points to spare. The simulation has no
+The idle figure passes with 1.3 points to spare. The simulation has no
 delays, so glitch power is not counted in any workload (section 7).
 
 3  SRAM Enable Duty
@@ -121,22 +121,23 @@ VSS   641.04, 1882.80, 3124.56                         2530.26, 16.58
 ====  ===============================================  ==================
 
 The drop is solved by OpenROAD's power grid analysis at full-load power
-(138.0 mW), at the typical corner, with the sheet and via resistances of the
+(136.0 mW), at the typical corner, with the sheet and via resistances of the
 technology LEF. The results are given below.
 
 ====  ============  ==========  ==========  ===================  ======  ======
 Rail  Average (mV)  Worst (mV)  Worst (%)   Worst node (um)      Limit   Result
 ====  ============  ==========  ==========  ===================  ======  ======
-VDD   4.66          6.74        0.56        (2547.4, 483.4)      1.6 %   pass
-VSS   4.46          6.59        0.55        (2373.8, 1410.3)     1.6 %   pass
+VDD   4.62          6.67        0.56        (2593.0, 808.9)      1.6 %   pass
+VSS   4.42          6.36        0.53        (2444.2, 1961.8)     1.6 %   pass
 ====  ============  ==========  ==========  ===================  ======  ======
 
 The worst drops lie below the mesh estimate of the Rauma-SRC Specification
-(section 10.2, 7.2 mV). Both worst nodes lie between the middle and east
-taps on the Metal1 rails: the VDD node in the south lane street, at a cell
-of lane 6, and the VSS node at the north face of the kernel wall, at the
-``buf_16`` of the core clock tree whose net crosses the wall (record of the
-ECO runs, section "Final RTL").
+(section 10.2, 7.2 mV). Both worst nodes lie in the lane streets between
+the middle and east taps, on the Metal1 rails: the VDD node in the south
+street and the VSS node in the north one. Sign-off's own static analysis of
+the same layout reads 3.23 mV on VDD and 3.06 mV on VSS at nearby nodes,
+with ideal supplies at the same six points (record of the whole sign-off
+runs).
 
 5  Clock Figures
 ================
@@ -157,10 +158,10 @@ Figure                                      Value
 ==========================================  ==================
 Core area                                   9.238 mm2
 Macro area                                  2.958 mm2
-Standard-cell area                          3.100 mm2
-Cells over the free core area               49.4 %
-Cells over the core area                    33.6 %
-Cells and macros over the core area         65.6 %
+Standard-cell area                          3.075 mm2
+Cells over the free core area               49.0 %
+Cells over the core area                    33.3 %
+Cells and macros over the core area         65.3 %
 ==========================================  ==================
 
 The placed design of the same run held 63.5 %.
@@ -174,10 +175,10 @@ pins is given below.
 =========  =========  =========  =========  ==========  =========
 Clock      Sinks      Count      Min (ns)   Mean (ns)   Max (ns)
 =========  =========  =========  =========  ==========  =========
-clk_core   registers  29,110     2.492      2.715      4.068
-clk_core   SRAMs      18         2.298      2.498      3.227
-clk_ctrl   registers  277        0.654      0.664      0.673
-tck        registers  222        0.544      0.552      0.559
+clk_core   registers  29,110     2.277      2.396      2.687
+clk_core   SRAMs      18         2.073      2.128      2.211
+clk_ctrl   registers  277        0.661      0.668      0.676
+tck        registers  222        0.545      0.552      0.560
 =========  =========  =========  =========  ==========  =========
 
 5.3  Port-Register Skew
@@ -191,19 +192,18 @@ clock is given below.
 =========  ======  =========  =========  =========
 Clock      Count   Skew (ns)  Min (ns)   Max (ns)
 =========  ======  =========  =========  =========
-clk_core   376     0.941      2.541      3.482
-clk_ctrl   96      0.018      0.654      0.671
-tck        10      0.013      0.545      0.558
+clk_core   376     0.235      2.277      2.512
+clk_ctrl   96      0.013      0.661      0.674
+tck        10      0.014      0.545      0.560
 =========  ======  =========  =========  =========
 
-On the layout of run ``clock gating`` the skew at ``clk_core`` was 0.315 ns.
-The nine port registers in the lanes are the last flops of scan chains,
-which reach ``scan_out`` and are timed only at the 40 ns shift period; the
-latest of them, in lane 5, arrives at 3.48 ns. The 367 others, in the fetch
-predictor, gatherer and sequencer, arrive between 2.41 and 2.56 ns early
-(``clock_arrivals.tsv`` of ``make power``), close to the mean of the
-registers. The latest core registers sit behind the clock net that crosses
-the kernel wall, which also gives the maximum insertion delay of 4.07 ns.
+The core clock tree is built in two halves, north and south of the kernel
+wall (Rauma-SRC Specification, section 9.1). On the layout of run ``final
+RTL``, with one tree over the whole core, two of its nets were routed round
+the wall's west end, the latest registers arrived at 4.07 ns and the skew
+over the port registers of ``clk_core`` was 0.941 ns; on the layout of run
+``clock gating`` it was 0.315 ns. Sign-off measures its own port-register
+skew over 392 registers: 0.132 ns at the slow corner, against 0.5 ns.
 
 6  Checks
 =========
@@ -236,7 +236,7 @@ now, since both pass.
 The simulation has no delays, so glitch power in the logic is not counted.
 The bench runs TCK at 20 MHz in every workload, which a chip that holds TCK
 does not. Nets that stay unknown through the whole window carry no switching
-(601 nets in every run, most of them in the TAP, and 29,382 at partial load,
+(601 nets in every run, most of them in the TAP, and 29,372 at partial load,
 which adds the datapaths of lanes 2 to 7 that never run in that test). The SRAM power is the counted
 access energy and leakage, without the small energy of clock edges while a
 macro is disabled. The grid analysis solves the drawn grid with the LEF's via

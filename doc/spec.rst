@@ -771,8 +771,8 @@ is not gated because ``fill_tvalid`` arrives half a cycle into the cycle,
 which is too late for a gate enable. The output register is clocked only in
 the eight slot cycles of each frame, so the beats still carry every held
 value. The targets are standard-cell power of at most 15 % of full load at
-idle and 25 % at partial load. The routed layout meets both, with 14.5 %
-and 20.8 % (Rauma-SRC Power, IR Drop and Clock Figures, section 2).
+idle and 25 % at partial load. The routed layout meets both, with 13.7 %
+and 20.2 % (Rauma-SRC Power, IR Drop and Clock Figures, section 2).
 
 11  Test
 ========

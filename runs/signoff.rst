@@ -64,3 +64,45 @@ The ECO now buffers every signal port that meets logic directly (commit
 ``f1de8d4``), and the layout is rebuilt from the fixed RTL. The slew pin is
 left to the ECO's two rounds; a third attempt would need the wall crossing
 of that net to be planned, not only repaired.
+
+Second whole run: layout of run ``clock split``
+-----------------------------------------------
+
+The second whole ``signoff run signoff/rauma_src.toml --record`` judged the
+routed layout of run ``clock split`` (RTL of commit ``95e438a``, flow and
+ECO of commit ``dac3e18``) in func, shift and mbist at the slow, typical
+and fast corners. It took 50 minutes and ended::
+
+    SIGNOFF OPEN rauma_src (not signed off): 28 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The full list of checks is in ``signoff/excerpts/whole_run_clock_split.txt``
+and the recorded figures in ``runs/signoff.csv``.
+
+==================================  ===========================================
+Figure                              Value
+==================================  ===========================================
+Setup slack, worst mode and corner  +0.226 ns (func, slow)
+Hold slack, worst mode and corner   +0.025 ns (func, fast)
+Port-register skew, clk_core        0.132 ns (slow), against 0.5 ns
+Static IR drop                      0.27 % VDD (3.23 mV), 0.25 % VSS (3.06 mV)
+Router and DRC violations           0, 0
+LVS                                 pass, the kit's SRAMs as black boxes
+Electrical limits                   28 of 28 items pass
+Lines, branches covered             98.9 %, 98.6 %
+Mutants caught, all modules         25 of 30 (26 needed); control draw passes
+==================================  ===========================================
+
+Against the first whole run, the items electrical and clocks now pass: the
+core clock tree is built in two halves of the wall (record
+``clock_tree.rst``) and the ECO adds repeaters at the wall's ends and runs
+until a round finds nothing to mend (record ``eco.rst``). The one open item
+is the mutant draw, with the same five survivors as before
+(``runs/mutants.rst``); it stands in ``signoff/pending``.
+
+The run's notes name what it did not check: the SRAM macros are black boxes
+to DRC and LVS, the kit's extra DRC rules and density were not run, the
+router's checker skips some LEF58_ENCLOSURE rules, the RTL comparison rests
+on 20,000 random cycles for 943 of 94,220 compare points, the reset input
+``rst_n`` is a crossing listed with a reason and not verified, and glitch
+power is left out.

@@ -83,9 +83,17 @@ load_ff = 20
 # ---------------------------------------------------------------- goals
 
 [[goal]]
-figure = "bench_latency_cycles"   # strobe to the last beat of its frame
+figure = "bench_latency_cycles"            # strobe to the last beat of its frame
 max = 1700
 
 [[goal]]
-figure = "bench_lane_cycles"      # one lane's first tap to its last in a frame
+figure = "bench_lane_cycles"               # one lane's first tap to its last in a frame
 max = 1536
+
+[[goal]]
+figure = "bench_partial_enable_permille"   # mean SRAM enable duty at partial load
+max = 60
+
+[[goal]]
+figure = "die_area_um2"                    # outline at RTL freeze: 63% utilization, 3765.60 x 2563.46 um
+max = 9654000

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
+.PHONY: all synth gating floorplan place picture cts route gds congestion eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -138,6 +138,20 @@ $(OUT_DIR)/routed.gds: $(STAMP_DIR)/gds.sha | $(RESULTS)/5_route.odb
 	@mkdir -p $(OUT_DIR)
 	$(call report,routed,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
 	cp $(RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------- congestion
+
+# The global router's overflow drawn over the macros, and the routed nets
+# that cross the kernel wall, by unit, layer and crossing zone
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+WALL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(foreach size,256x64 1024x64 64x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+congestion: $(OUT_DIR)/routed.gds
+	python3 scripts/congestion_map.py $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/base/congestion.rpt \
+	    $(RESULTS)/6_final.def $(OUT_DIR)/congestion.png --macro-lef $(filter-out %stdcell.lef,$(WALL_LEFS))
+	python3 scripts/wall_crossings.py $(RESULTS)/6_final.def --lef $(WALL_LEFS) > $(OUT_DIR)/wall_crossings.rpt
+	cat $(OUT_DIR)/wall_crossings.rpt
 
 # ---------------------------------------------------------------- ECO
 

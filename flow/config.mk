@@ -99,10 +99,14 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 # ---------------------------------------------------------------- routing
 
-# The band across the wall of kernel copies is the block's narrowest
-# crossing, and global routing leaves some overflow there after repair. The
-# detailed router is the judge: any violation it leaves fails the flow's
-# checks, so global routing is told to accept its overflow and go on.
+# Global routing leaves about 3,300 tracks of overflow beside the east end
+# of the kernel wall and in the channels between kernel copies, where the
+# halves' real crossings meet (runs/congestion.rst). The detailed router
+# finishes these clean, because it takes the last tracks that the global
+# router keeps back for pin access and leads the remaining nets round the
+# wall's ends, whose slew the ECO then mends with repeaters. Any violation
+# that it leaves fails the flow's checks, so global routing is told to
+# accept its overflow and go on.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/via_rc.tcl

@@ -192,23 +192,55 @@ $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
 
 # ---------------------------------------------------------------- hand-off views
 
-# Each corner's view is written in a session of its own, from constraints
-# without the ports' driving cells: these name the slow library, and would
+# Each mode's hand-off SDC stands alone: its port budgets count from a named
+# register of this layout, where the project's constraints call the sign-off
+# helper to find it. The files are generated into constraints/handoff and
+# committed, so a new layout shows as a change to them.
+HANDOFF_DIR  = constraints/handoff
+HANDOFF_SDCS = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(mode).sdc)
+VIEW_WORK    = $(VIEW_DIR)/work
+VIEW_CORNERS = slow typ fast
+VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+STA          = sta -threads 1 -exit
+LAYOUT_ENV   = NETLIST=$(ECO_RESULTS)/6_eco.v SPEF_SLOW=$(ECO_RESULTS)/6_eco_slow.spef \
+               SPEF_TYP=$(ECO_RESULTS)/6_eco.spef SPEF_FAST=$(ECO_RESULTS)/6_eco_fast.spef
+
+# $(call corner_spef,CORNER): the ECO's parasitics at that corner
+corner_spef = $(ECO_RESULTS)/6_eco$(if $(filter typ,$(1)),,_$(1)).spef
+
+$(HANDOFF_DIR)/%.sdc: $(OUT_DIR)/final.gds constraints/%.sdc constraints/rauma_src.sdc \
+                      scripts/views_load.tcl scripts/handoff_clocks.tcl scripts/handoff_sdc.py
+	@mkdir -p $(VIEW_WORK) $(HANDOFF_DIR)
+	rm -f $(VIEW_WORK)/clocks_$*.tsv
+	$(LAYOUT_ENV) CORNERS="$(VIEW_CORNERS)" MODE=$* OUT=$(VIEW_WORK)/clocks_$*.tsv \
+	    $(STA) scripts/handoff_clocks.tcl > $(VIEW_WORK)/clocks_$*.log 2>&1
+	python3 scripts/handoff_sdc.py $* $(VIEW_WORK)/clocks_$*.tsv $(ECO_RESULTS)/6_eco.v --out $@ \
+	    || { grep -v '^Warning' $(VIEW_WORK)/clocks_$*.log | tail -20; exit 1; }
+
+# Each corner's view is written in a session of its own, with that corner's
+# parasitics: with several corners loaded, the fast view took the slow
+# corner's delays. The views model the func mode, from its hand-off SDC
+# without the ports' driving cells, which name the slow library and would
 # also count into every arc of the view.
-views: $(OUT_DIR)/final.gds
+$(VIEW_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.gds $(HANDOFF_DIR)/func.sdc
 	@mkdir -p $(VIEW_DIR)
-	sed '/set_driving_cell/d' $(RESULTS)/6_final.sdc > $(RESULTS)/6_abstract.sdc
-	cp $(ECO_RESULTS)/6_eco.odb $(RESULTS)/6_abstract.odb
-	cp $(ECO_RESULTS)/6_eco.spef $(RESULTS)/6_abstract.spef
-	for corner in slow typ fast; do \
-	    $(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=$$corner || exit 1; \
-	    cp $(RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib || exit 1; \
-	done
+	sed '/set_driving_cell/d' $(HANDOFF_DIR)/func.sdc > $(RESULTS)/6_abstract_$*.sdc
+	ln -sf $(ECO_RESULTS)/6_eco.odb $(RESULTS)/6_abstract_$*.odb
+	ln -sf $(call corner_spef,$*) $(RESULTS)/6_abstract_$*.spef
+	rm -f $(RESULTS)/$(TOP)_$*.lib
+	$(FLOW) do-generate_abstract ABSTRACT_SOURCE=6_abstract_$* CORNERS=$* \
+	    > $(VIEW_DIR)/abstract_$*.log 2>&1 || { tail -20 $(VIEW_DIR)/abstract_$*.log; exit 1; }
 	cp $(RESULTS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+	cp $(RESULTS)/$(TOP)_$*.lib $@
+
+views: $(OUT_DIR)/final.gds $(HANDOFF_SDCS) $(VIEW_LIBS)
 	cp $(OUT_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
 	cp $(ECO_RESULTS)/6_eco.v $(VIEW_DIR)/$(TOP).v
-	cp $(ECO_RESULTS)/6_eco.spef $(VIEW_DIR)/$(TOP).spef
-	cp constraints/func.sdc constraints/rauma_src.sdc $(VIEW_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+	    spef=$(ECO_RESULTS)/6_eco$$(test $$corner = typ || echo _$$corner).spef; \
+	    cp $$spef $(VIEW_DIR)/$(TOP)_$$corner.spef || exit 1; \
+	done
+	for mode in $(MODES); do cp $(HANDOFF_DIR)/$$mode.sdc $(VIEW_DIR)/$(TOP)_$$mode.sdc; done
 
 # ---------------------------------------------------------------- sign-off
 

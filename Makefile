@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
+.PHONY: all synth gating floorplan place picture cts route gds eco views views-check views-check-bad signoff early equiv gate gate-bad power ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -241,6 +241,43 @@ views: $(OUT_DIR)/final.gds $(HANDOFF_SDCS) $(VIEW_LIBS)
 	    cp $$spef $(VIEW_DIR)/$(TOP)_$$corner.spef || exit 1; \
 	done
 	for mode in $(MODES); do cp $(HANDOFF_DIR)/$$mode.sdc $(VIEW_DIR)/$(TOP)_$$mode.sdc; done
+
+# The hand-off SDC of each mode must time the routed block in OpenSTA as the
+# project's constraints do, endpoint by endpoint, at every corner. Each
+# Liberty view is read back with the LEF and held at its ports to flat
+# timing of the netlist at its own corner. The clock figures of both
+# corners and the LEF's pins follow. Every check runs even where an earlier
+# one fails.
+VIEW_CHECK = $(VIEW_DIR)/check
+
+views-check: views
+	@mkdir -p $(VIEW_CHECK)
+	status=0; \
+	$(LAYOUT_ENV) python3 scripts/views_slack.py --handoff $(HANDOFF_DIR) --work $(VIEW_CHECK)/slack \
+	    --jobs $(THREADS) --report $(VIEW_CHECK)/slack.rpt || status=1; \
+	$(LAYOUT_ENV) python3 scripts/views_ports.py --views $(VIEW_DIR) --work $(VIEW_CHECK)/ports \
+	    --jobs $(THREADS) --report $(VIEW_CHECK)/ports.rpt || status=1; \
+	for corner in slow fast; do \
+	    spef=$(ECO_RESULTS)/6_eco_$$corner.spef; \
+	    DEF=$(FINAL_DEF) SPEF=$$spef CORNER=$$corner OUT=$(VIEW_CHECK)/clock_$$corner \
+	        $(OPENROAD) scripts/clock_report.tcl > $(VIEW_CHECK)/clock_$$corner.log 2>&1 || status=1; \
+	    python3 scripts/clock_check.py $(VIEW_CHECK)/clock_$$corner --summary $(VIEW_CHECK)/clock_$$corner.rpt || status=1; \
+	done; \
+	python3 scripts/lef_pins.py $(VIEW_DIR)/$(TOP).lef > $(VIEW_CHECK)/lef_pins.rpt || status=1; \
+	cat $(VIEW_CHECK)/lef_pins.rpt; \
+	exit $$status
+
+# Both checks on a broken input, each of which must be caught: a hand-off
+# SDC without the crossing bound from clk_ctrl to clk_core, and the slow
+# view in place of the fast one. Exit 1 is a caught difference; any other
+# failure to run fails here too.
+views-check-bad: views
+	@mkdir -p $(VIEW_CHECK)
+	$(LAYOUT_ENV) python3 scripts/views_slack.py --handoff $(HANDOFF_DIR) --work $(VIEW_CHECK)/slack-dropped \
+	    --drop "-from [get_clocks clk_ctrl] -to [get_clocks clk_core]" --modes func --corners slow \
+	    --jobs $(THREADS) --report $(VIEW_CHECK)/slack-dropped.rpt; test $$? = 1
+	$(LAYOUT_ENV) python3 scripts/views_ports.py --views $(VIEW_DIR) --work $(VIEW_CHECK)/ports-swapped \
+	    --corners fast --view-corner fast=slow --jobs $(THREADS) --report $(VIEW_CHECK)/ports-swapped.rpt; test $$? = 1
 
 # ---------------------------------------------------------------- sign-off
 

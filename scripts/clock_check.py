@@ -4,7 +4,7 @@
 # Utilization, port-register skew and clock insertion delay
 # ----------------------------------------------------------------
 
-"""Summarizes the clock figures of the slow corner from the clock report.
+"""Summarizes the clock figures of one corner from the clock report.
 
 Insertion delay is the clock arrival at a register or SRAM clock pin,
 taken midway between its early and late arrival. Port-register skew is

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------
 # clock_report.tcl
-# Utilization and clock arrivals at the slow corner
+# Utilization and clock arrivals at one corner
 # ----------------------------------------------------------------
 
-# Run by openroad with DEF, SPEF and OUT set. Writes clock_area.rpt and
+# Run by openroad with DEF, SPEF and OUT set, and CORNER (slow by default,
+# or fast) to time another corner. Writes clock_area.rpt and
 # clock_arrivals.tsv, one row per register or SRAM clock pin.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,10 +17,12 @@ file mkdir $out
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # Timed with the platform's Liberty, as sign-off times the layout
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+lassign [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner] cells macros
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib
 foreach size {1024x64 256x64 64x64} {
     read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
-    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$macros.lib
 }
 read_def $::env(DEF)
 
@@ -48,7 +51,7 @@ foreach inst [$block getInsts] {
 
 set stream [open $out/clock_area.rpt w]
 puts $stream "layout           [file normalize $::env(DEF)]"
-puts $stream "corner           slow_1p08V_125C"
+puts $stream "corner           $cells"
 puts $stream [format "core area (um2)  %.0f" $core_area]
 puts $stream [format "macro area (um2) %.0f" $macro_area]
 puts $stream [format "cell area (um2)  %.0f" $cell_area]

@@ -18,6 +18,11 @@ a port of the memory fabric and a supply on TopMetal2. The ports and registers
 are defined in the Rauma-SRC Interface, and the function, floorplan and power
 grid in the Rauma-SRC Specification.
 
+The layout figures below come from run ``clock split``: the RTL of commit
+``95e438a`` laid out by the flow and ECO of commit ``dac3e18``. They were
+read from its hand-off views (section 9) and must be read again from the
+views of any later layout.
+
 2  Clocks
 =========
 
@@ -37,6 +42,52 @@ need to balance the two. The AXI4-Lite master must be timed against the clock
 as it arrives at ``ctrl_clk``. Both clock pins are on the north edge over the
 west region. ``clk`` and ``ctrl_clk`` must run while ``rst_n`` or
 ``ctrl_rst_n`` is low. ``tck`` may be stopped when the TAP is not in use.
+
+2.1  Insertion Delay
+--------------------
+
+The insertion delay of a clock is its arrival at a register or SRAM clock
+pin, measured from the block's clock pin, midway between the early and the
+late arrival, so that the 5 % derates cancel. Each corner is timed with its
+own Liberty and parasitics (wire capacitance 1.12 times nominal at the slow
+corner and 0.88 times at the fast one). The Rauma-SRC Power, IR Drop and
+Clock Figures, section 5, times the slow corner with nominal parasitics, and
+so reads the core registers 0.09 ns earlier. The figures of run ``clock
+split`` are given below.
+
+=========  =========  ======  ==============================  ==============================
+Clock      Sinks      Count   Slow: min, mean, max (ns)       Fast: min, mean, max (ns)
+=========  =========  ======  ==============================  ==============================
+clk_core   registers  29,110  2.369, 2.490, 2.820             1.099, 1.170, 1.342
+clk_core   SRAMs      18      2.155, 2.212, 2.314             1.024, 1.054, 1.090
+clk_ctrl   registers  277     0.693, 0.701, 0.712             0.311, 0.322, 0.331
+tck        registers  222     0.557, 0.564, 0.572             0.258, 0.265, 0.271
+=========  =========  ======  ==============================  ==============================
+
+2.2  Port Registers
+-------------------
+
+The port budgets of section 5 count from the clock's arrival at one named
+register of the block, the one nearest the mean register arrival at every
+corner (section 9.2). The chip's clock tree must therefore treat each clock
+pin as a sink whose insertion delay is the mean of the table above, and
+allow for the spread of the port registers around it. A port register is a
+register whose D is reached from an input, or whose Q reaches an output,
+through logic alone. The spread of run ``clock split`` is given below, as the
+earliest and latest port register less the mean.
+
+=========  =====  ======================  ======================  ===========
+Clock      Count  Slow (ns)               Fast (ns)               Skew, slow
+=========  =====  ======================  ======================  ===========
+clk_core   376    -0.121 to +0.142        -0.045 to +0.068        0.264 ns
+clk_ctrl   96     -0.008 to +0.008        -0.011 to +0.009        0.015 ns
+tck        10     -0.007 to +0.008        -0.001 to +0.006        0.014 ns
+=========  =====  ======================  ======================  ===========
+
+The reference registers of run ``clock split`` lie within 1.2 ps of the mean
+at the slow and fast corners (``u_fetch.g_window[34].low_q[22]$_DFF_PN0_``
+for ``clk_core``). Sign-off measures its own port-register skew, 0.132 ns for
+``clk_core`` at the slow corner against a limit of 0.5 ns.
 
 3  Resets
 =========
@@ -85,8 +136,10 @@ tdi, tms, tdo            tck         all           20 ns in and out      30 ns o
 scan_in, scan_out        both        shift         16 ns in and out      24 ns of 40
 =======================  ==========  ============  ====================  ===================
 
-The block's share includes the 280 ps setup uncertainty. ``tdo`` is launched
-on the falling edge of ``tck``, so its own share is 5 ns. The resets,
+The chip's share counts from the clock's arrival at the block's reference
+register (section 2.2), not from the clock pin. The block's share includes
+the 280 ps setup uncertainty. ``tdo`` is launched on the falling edge of
+``tck``, so its own share is 5 ns. The resets,
 ``test_mode`` and ``scan_en`` are asynchronous or static. ``test_mode`` and
 ``scan_en`` change only while the block is idle, and ``test_mode`` must stay 1
 through a BIST run.
@@ -104,42 +157,77 @@ alone.
 
 The block's static IR drop limit is 2 % per rail at 1.25 times full-load
 power. This is the block's share only, and the drop in the chip's TopMetal2
-and beyond adds to it. Full-load current is estimated at 133 mA per rail at
-1.20 V, and is not yet measured.
+and beyond adds to it. The rail currents, the tap positions and the block's
+drop are given in the Rauma-SRC Power, IR Drop and Clock Figures, section 4.
+On run ``clock split`` the block takes 136.3 mW at full load at the typical
+corner, and its worst static drop from the six taps of each rail is 6.67 mV
+(0.56 %) on VDD and 6.36 mV (0.53 %) on VSS, against 1.6 % at full load.
 
 7  Outline, Pins and Layers
 ===========================
 
-The block is a rectangle, long west to east, of about 3.89 mm by 2.65 mm,
-with a core of 3.85 mm by 2.57 mm (estimate, fixed at RTL freeze). Its pins
-are on the following edges.
+The block is a rectangle of 3765.60 um by 2563.46 um, long from west to
+east, with its origin at the south-west corner (hand-off LEF of run ``clock
+split``). The core takes 3725.28 um by 2479.68 um of it. Every signal pin is
+a shape on the outline, placed by port group as the table below gives it.
+The position is that of the pin's centre along its edge, from the west edge
+for the north and south edges and from the south edge for the west and east
+edges.
 
-=====  ================================================================  =======
-Edge   Ports                                                             Layer
-=====  ================================================================  =======
-North  clocks, resets, strobe, AXI4-Lite, ``irq``, over the west region  Metal2,
-                                                                         Metal4
-West   block requests and fills                                          Metal3
-East   output beats                                                      Metal3
-South  TAP, ``test_mode``, ``scan_en``, scan chains, under the west      Metal2,
-       region                                                            Metal4
-=====  ================================================================  =======
+==========================================  =====  =====  ================  ===================
+Ports                                       Pins   Edge   Layer             Position (um)
+==========================================  =====  =====  ================  ===================
+``out_data``, ``out_beat``, ``out_valid``     196  East   Metal3            78.54 to 2491.02
+``req_*``                                      44  West   Metal3            1291.50 to 1327.62
+``fill_*``                                    140  West   Metal3            837.90 to 1271.34
+``strobe``                                      1  North  Metal4            183.84
+``clk``                                         1  North  Metal2            239.52
+``s_axil_*``, ``irq``                         115  North  Metal2, Metal4    390.24 to 484.32
+``ctrl_clk``                                    1  North  Metal4            444.00
+``rst_n``, ``ctrl_rst_n``                       2  North  Metal4            483.36, 484.32
+``scan_in``, ``scan_out``                      34  South  Metal2, Metal4    105.12 to 484.32
+``tck``, ``tms``, ``tdi``, ``tdo``,             7  South  Metal2, Metal4    469.92 to 477.60
+``trst_n``, ``test_mode``, ``scan_en``
+==========================================  =====  =====  ================  ===================
 
-The block uses Metal1 to Metal5 for signals and Metal1, Metal5 and TopMetal1
-for its grid, and obstructs those layers over its whole outline. TopMetal2 is
-reserved for the chip.
+The supplies VDD and VSS are pins on TopMetal1, the bars and straps that the
+chip's TopMetal2 taps land on (section 6). The block uses Metal1 to Metal5 for
+signals and Metal1, Metal5 and TopMetal1 for its grid, and its LEF obstructs
+Metal1 to TopMetal1 over the whole outline. TopMetal2 is reserved for the
+chip. The LEF gives each signal pin its antenna areas.
 
 8  Test
 =======
+
+The procedures below are those that the gate-level runs of the routed
+netlist apply (``make gate``). The runs are at zero delay, so they show the
+sequences and the structure, not the timing at speed.
 
 8.1  Scan
 ---------
 
 The block has 17 scan chains, chains 0 to 15 on ``clk`` and chain 16 on
-``ctrl_clk``, with inputs ``scan_in[16:0]`` and outputs ``scan_out[16:0]``. Shift runs at
-25 MHz on both clocks with ``test_mode`` = 1 and ``scan_en`` = 1. Capture uses
-``test_mode`` = 1 and ``scan_en`` = 0. The TAP's flops and the first stage of
-each synchronizer are not scanned.
+``ctrl_clk``, with inputs ``scan_in[16:0]`` and outputs ``scan_out[16:0]``.
+Shift runs with ``test_mode`` = 1, ``scan_en`` = 1 and every reset port high,
+with ``clk`` and ``ctrl_clk`` clocked together at 25 MHz. Each bit appears at
+``scan_out[k]`` one chain length after it was shifted into ``scan_in[k]``.
+Capture uses ``test_mode`` = 1 and ``scan_en`` = 0. The TAP's flops and the
+first stage of each synchronizer are not scanned. The second stages of the
+three reset synchronizers are scanned, and with ``test_mode`` = 1 a 0 in them
+resets nothing. The chain lengths of run ``clock split`` are given below.
+
+==========================  ==============
+Chains                      Length (flops)
+==========================  ==============
+0 to 6, 8 to 14 (clk)       1,819
+7 and 15 (clk)              1,820
+16 (ctrl_clk)               267
+Total                       29,373
+==========================  ==============
+
+The scan run of that netlist shifted 5,533 cycles through all 17 chains,
+measured every length as above and found no mismatch. Capture cycles were
+not simulated.
 
 8.2  Memory BIST
 ----------------
@@ -148,14 +236,121 @@ The block's TAP is its own, with a 4-bit instruction register and IDCODE
 0x0525C0DB, and the chip chains or selects it from its test controller. The
 memory BIST is run as follows.
 
-1. Set ``test_mode`` = 1 and ``scan_en`` = 0, with ``clk`` at 108 MHz.
-2. Load instruction 0x8 (MBIST_CTRL), shift a 1 and pass Update-DR.
-3. Load instruction 0x9 (MBIST_STATUS) and read it until DONE is 1, which
-   takes about 95 us.
-4. Read FAIL and ADDR of each macro from the same register.
-5. Set ``test_mode`` = 0 and apply a core reset.
-6. Reload the kernel, all 256 segments, through the register file.
+1. Set ``test_mode`` = 1 and ``scan_en`` = 0, with ``clk`` at 108 MHz and
+   ``ctrl_clk`` at 54 MHz, and release all three resets.
+2. Check the instruction capture (``01``) and the IDCODE.
+3. Load instruction 0x8 (MBIST_CTRL), shift a 1 and pass Update-DR.
+4. Load instruction 0x9 (MBIST_STATUS) and read it until DONE is 1 and
+   RUNNING is 0, which takes about 96 us.
+5. Shift out the whole 200-bit register and read FAIL and ADDR of each macro.
+6. Set ``test_mode`` = 0 and apply a core reset.
+7. Reload the kernel, all 256 segments, through the register file.
 
 The BIST overwrites every macro, so the outputs have no meaning from the start
 of the run until the core reset, and the kernel must be reloaded before any
-track is played. A core reset during the run makes its verdict invalid.
+track is played. A core reset during the run makes its verdict invalid. The
+register layout and the macro numbering are those of the Rauma-SRC
+Interface, section 7. On the netlist of run ``clock split`` the BIST run
+reported DONE 96.1 us after the start request, after 39 polls at 20 MHz
+``tck`` (one every 40 cycles), with every FAIL bit 0. Each macro saw ten
+accesses per word (March C-). A stuck read data bit in any one macro set its
+own FAIL bit alone.
+
+9  Hand-off Views
+=================
+
+9.1  Files
+----------
+
+``make views`` writes the views into ``build/views`` from the final layout,
+and ``make views-check`` reads them back (section 9.3). The files are listed
+below.
+
+==============================  ===============================================
+File                            Content
+==============================  ===============================================
+``rauma_src.gds``               Layout, with the SRAM macros merged
+``rauma_src.lef``               Abstract: outline, pins, antenna areas and
+                                obstructions
+``rauma_src_slow.lib``          Timing model at 1.08 V, 125 C
+``rauma_src_typ.lib``           Timing model at 1.20 V, 25 C
+``rauma_src_fast.lib``          Timing model at 1.32 V, -40 C
+``rauma_src.v``                 Routed netlist, flat
+``rauma_src_slow.spef``         Parasitics, wire capacitance 1.12 times nominal
+``rauma_src_typ.spef``          Parasitics, nominal
+``rauma_src_fast.spef``         Parasitics, wire capacitance 0.88 times nominal
+``rauma_src_func.sdc``          Constraints of the func mode
+``rauma_src_shift.sdc``         Constraints of the shift mode
+``rauma_src_mbist.sdc``         Constraints of the mbist mode
+==============================  ===============================================
+
+Each timing model is written in a session of its own, with its corner's
+Liberty and parasitics, so that no corner's delays reach another's view. The
+models describe the func mode: ``test_mode`` and ``scan_en`` are held at 0,
+so the scan inputs and the test controls carry no arcs. The shift and mbist
+modes are timed flat, with the netlist, the parasitics of the corner and the
+mode's SDC. The models hold neither the derates nor the clock uncertainty,
+which the chip applies in its own constraints. The reset inputs must be
+timed from the netlist, because the views are optimistic for them (section
+9.3).
+
+9.2  Constraints
+----------------
+
+Each SDC stands alone and holds the clocks, uncertainty, derates, case
+analysis, port drivers and loads, port budgets and the crossing and reset
+exceptions with their reasons. It is generated by ``make views`` from the
+project's own constraints of the mode, and the copy in
+``constraints/handoff`` is committed with each layout. Where the project's
+constraints measure the mean clock arrival at the registers, the hand-off
+SDC names the register nearest that mean at every corner, so its port
+budgets count from that register's clock pin (section 2.2). Each mode's
+case analysis is given below.
+
+=====  ===============  =============  ==============================================
+Mode   ``test_mode``    ``scan_en``    Use
+=====  ===============  =============  ==============================================
+func   0                0              Normal operation at 108 MHz and 54 MHz
+shift  1                1              Scan shift, both clocks at 25 MHz
+mbist  1                0              Memory BIST, at the func clocks
+=====  ===============  =============  ==============================================
+
+The names are those of the flat netlist. At the chip, each pin and port name
+takes the block's instance path as its prefix.
+
+9.3  Checks
+-----------
+
+``make views-check`` times the routed netlist in OpenSTA with the
+parasitics of each corner, once with the project's constraints and once with
+the hand-off SDC, in every mode at the slow, typical and fast corners. The
+setup and hold slack of every endpoint must agree within 5 ps. On run
+``clock split`` they agreed within 1.3 ps, and the worst slacks within 1 ps
+(run record Hand-off Views, section 2). It then reads the LEF and each
+Liberty view back in OpenROAD, and times each view as the one cell of a
+wrapper against flat timing of the netlist at its corner. Every arc of the
+func mode agreed within 35 ps, except the reset inputs, whose view is
+optimistic by up to 0.91 times the clock's insertion delay (same record,
+section 3).
+``make views-check-bad`` shows that both comparisons catch a broken input.
+
+10  Status
+==========
+
+The block is not signed off. The whole sign-off run of run ``clock split``
+passed every item but the mutant draw, which caught 25 of 30 mutants against
+26. Setup and hold in every mode at the slow, typical and fast corners, the
+slew, load and fanout limits, clock and port-register skew, the constraints
+and exceptions, DRC, LVS, antenna, routing, static IR drop, power,
+equivalence with the RTL, gate-level simulation, coverage and the bench
+passed. The worst setup slack over every mode and corner is +0.226 ns and the
+worst hold slack +0.025 ns, at the fast corner.
+
+Sign-off leaves the following unchecked, and the integration should allow
+for it.
+
+- The SRAM macros are black boxes to DRC and LVS, and the kit's extra DRC
+  rules and density were not run.
+- The reset input ``rst_n`` is a crossing listed with a reason, not verified.
+- The IR analysis has no package or bump resistance.
+- Glitch power is not counted.

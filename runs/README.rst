@@ -18,7 +18,9 @@ two-round ECO of commit ``0977cad`` (record ``eco.rst``), and ``final RTL``
 from the RTL of commit ``95e438a`` with the flow and three-round ECO of
 commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"), and ``clock
 split`` from the same RTL with the clock split and ECO rounds of commit
-``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``). The record
+``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``). Its ``views`` row
+times the same layout in OpenSTA with the func hand-off SDC and the slow
+parasitics, as ``make views-check`` does (record ``views.rst``). The record
 ``placement.rst`` describes the causes and fixes of the first rows.
 
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
@@ -43,6 +45,7 @@ final RTL          ECO       +0.110     0          +0.165     --        0      1
 clock split        place     +0.284     0          -0.713     not run   --     141,907    2.91 mm2
 clock split        route     +0.304     0          +0.011     19,221    0      152,964    3.07 mm2
 clock split        ECO       +0.137     0          +0.108     --        0      153,226    3.07 mm2
+clock split        views     +0.138     0          +0.109     --        --     153,226    3.07 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 Overflow is the global router's last count of tracks over capacity. The

@@ -1,0 +1,166 @@
+..
+   ----------------------------------------------------------------
+   views.rst
+   Run record of the hand-off views of run 'clock split'
+   ----------------------------------------------------------------
+
+===============
+Hand-off Views
+===============
+
+The hand-off views of run ``clock split`` (RTL of commit ``95e438a``, flow
+and ECO of commit ``dac3e18``) were written by ``make views`` and read back by
+``make views-check`` and ``make views-check-bad``, with three threads.
+
+1  Method
+=========
+
+The SDC that the views target copied before sourced the sign-off helper by an
+absolute path, which the chip team does not have. The helper only finds the
+register nearest the mean clock arrival, from which the port budgets count.
+``scripts/handoff_sdc.py`` now writes one SDC per mode from the mode's own
+constraints, with that register named. The register is found in one OpenSTA
+session with the slow, typical and fast corners loaded, each with its own
+parasitics, by the same helper call that the project's constraints make
+(``scripts/handoff_clocks.tcl``), so that one file serves every corner.
+
+Each hand-off SDC is held to the project's constraints in OpenSTA on the
+routed netlist, in every mode at every corner, one session per constraint
+set, mode and corner (``scripts/views_slack.py``). The worst setup and hold
+slack and the setup and hold slack of every endpoint must agree within 5 ps,
+and an endpoint checked under one set must be checked under the other.
+
+Each Liberty view is written by the router's abstract step in a session of
+its own, with that corner's Liberty and parasitics, from the func hand-off SDC
+without its driving cells. The LEF and each view are read back in OpenROAD,
+and their pin lists must agree. The view is then timed as the one cell of a
+wrapper whose ports are those of the netlist, and the routed netlist is timed
+flat at the same corner (``scripts/views_ports.py``). Both use the func
+hand-off SDC without driving cells and with the reference registers dropped,
+so that each port budget counts from the clock edge at its pin, where the
+view's arcs begin. The worst slack from each input and into each output is
+compared, max and min. An arc off by more than 100 ps fails the check, and
+every arc off by more than 20 ps is listed.
+
+2  Hand-off SDC Against the Project's Constraints
+=================================================
+
+The worst slacks of both constraint sets are given below, in ns, with the
+largest difference at any endpoint.
+
+=====  ======  ==============  ==============  ==============  ==============  ==========
+Mode   Corner  Setup, project  Setup, SDC      Hold, project   Hold, SDC       Endpoints
+=====  ======  ==============  ==============  ==============  ==============  ==========
+func   slow    +0.1382         +0.1382         +0.1088         +0.1088         0.0013
+func   typ     +2.6014         +2.6007         +0.0715         +0.0715         0.0007
+func   fast    +3.2705         +3.2705         +0.0306         +0.0306         0.0001
+shift  slow    +1.9198         +1.9198         +0.1088         +0.1088         0.0013
+shift  typ     +4.3593         +4.3593         +0.0715         +0.0715         0.0007
+shift  fast    +4.4744         +4.4744         +0.0306         +0.0306         0.0001
+mbist  slow    +0.1382         +0.1382         +0.1088         +0.1088         0.0013
+mbist  typ     +2.6014         +2.6007         +0.0715         +0.0715         0.0007
+mbist  fast    +3.2705         +3.2705         +0.0306         +0.0306         0.0001
+=====  ======  ==============  ==============  ==============  ==============  ==========
+
+Every session checked the same 91,849 endpoints (91,847 in shift and mbist).
+The differences lie at port paths, where the named register stands within
+1.2 ps (slow) and 0.1 ps (fast) of the mean arrival that each single-corner
+session of the project's constraints measures. The slacks here
+come from the flow's extraction. Sign-off extracts afresh and reads +0.226 ns
+setup and +0.025 ns hold over all modes and corners (record of the whole
+sign-off runs).
+
+With the bound on paths from ``clk_ctrl`` to ``clk_core`` dropped from the
+func SDC, the check failed::
+
+    func   slow       0.1382     0.1382     0.1088     0.1088     1.3445  91849  0  FAIL
+        u_core_port.u_req_sync.first_stage$_DFF_PN0_/D setup
+
+The worst slacks stayed the same, so a comparison of worst slacks alone would
+have passed this SDC. That is why every endpoint is compared. Both broken
+inputs are made by ``make views-check-bad``, which passes only when each
+comparison exits with a difference found.
+
+3  Liberty Views at the Ports
+=============================
+
+The LEF and all three views were read by OpenROAD without error, each with
+541 signal pins and the same names, and a size of 3765.60 by 2563.46 um. The
+largest difference at each corner and arc kind is given below, as the view's
+slack less the flat slack in ns, so that a positive value is a view that is
+optimistic.
+
+======  ============  =====  ============  =================================
+Corner  Arc kind      Arcs   Largest       Port
+======  ============  =====  ============  =================================
+slow    input setup   201    -0.0045       ``scan_in[16]``
+slow    input hold    201    -0.0342       ``fill_tvalid``
+slow    output max    300    -0.0082       ``scan_out[9]``
+slow    output min    300    -0.0041       ``s_axil_rresp[1]``
+slow    input bound   3      +2.2038       ``rst_n``
+typ     input setup   201    -0.0035       ``scan_in[16]``
+typ     input hold    201    -0.0204       ``fill_tvalid``
+typ     output max    300    -0.0026       ``req_block[9]``
+typ     output min    300    -0.0023       ``req_valid``
+typ     input bound   3      +1.4805       ``rst_n``
+fast    input setup   201    -0.0029       ``scan_in[16]``
+fast    input hold    201    -0.0147       ``fill_tvalid``
+fast    output max    300    -0.0018       ``scan_out[6]``
+fast    output min    300    -0.0015       ``scan_out[0]``
+fast    input bound   3      +1.0631       ``rst_n``
+======  ============  =====  ============  =================================
+
+The fast view has fast delays: its arcs agree with flat timing at the fast
+corner within 15 ps, where those of the slow view are up to 2.8 ns off
+there. With the slow view given in place of the fast one, the check failed::
+
+    fast   slow   input setup     201      -2.0581    +0.1182  s_axil_wvalid
+    fast   slow   input hold      201      -0.9373    -0.3939  scan_in[6]
+    fast   slow   output max      300      -2.7883    -1.9609  scan_out[5]
+    fast   slow   output min      300      +2.5090    +1.7405  scan_out[5]
+    arcs off by more than 0.02 ns: 1005
+
+The arcs off by more than 20 ps are listed below with their cause.
+
+======  ================  ==============  ===========================================
+Corner  Port              Difference      Cause
+======  ================  ==============  ===========================================
+slow    ``rst_n``         +2.2038         input bound, see below
+slow    ``ctrl_rst_n``    +0.5890         input bound
+slow    ``trst_n``        +0.4386         input bound
+typ     ``rst_n``         +1.4805         input bound
+typ     ``ctrl_rst_n``    +0.3910         input bound
+typ     ``trst_n``        +0.3019         input bound
+fast    ``rst_n``         +1.0631         input bound
+fast    ``ctrl_rst_n``    +0.2787         input bound
+fast    ``trst_n``        +0.2237         input bound
+slow    ``fill_tvalid``   -0.0342         input hold, not traced
+typ     ``fill_tvalid``   -0.0204         input hold, not traced
+======  ================  ==============  ===========================================
+
+The three reset inputs have no port budget. They are held by the SDC's bound
+of one core period with ``-ignore_clock_latency`` and no hold check, and the
+check lists them apart, without the 100 ps limit. The view is optimistic
+there by 0.78 to 0.91 times the mean register arrival of the reset's clock at
+each corner (2.490, 0.701 and 0.564 ns at the slow corner), which points at
+the clock latency that the view folds into its recovery arcs, where the
+bound ignores it. The view's slack of ``rst_n``, +10.23 ns, even exceeds the
+bound of 9.259 ns. The flat slack of ``rst_n`` is +8.03 ns at the slow corner,
+so the block meets the bound, but the chip should time the reset inputs from
+the netlist rather than from the view.
+
+The hold arc of ``fill_tvalid`` is pessimistic in the view, by 34 ps at the
+slow corner. Its cause was not traced. All other arcs agree within 10 ps.
+
+The router's abstract step warned at every corner that it leaves out path
+exceptions with ``-through`` or ``-to``. The crossing bounds between the
+clocks are of that kind, so the views do not carry them. They bind only
+paths inside the block, and no port arc showed a difference from them.
+
+4  Not Checked
+==============
+
+The shift and mbist modes have no view. The comparison covers the worst
+slack of each port, not each arc's tables across slew and load, and the
+input slew is ideal on both sides. The views were not used in a chip-level
+timing run, and the GDS was copied from the ECO stage without being read back.

@@ -289,8 +289,9 @@ Liberty and parasitics, so that no corner's delays reach another's view. The
 models describe the func mode: ``test_mode`` and ``scan_en`` are held at 0,
 so the scan inputs and the test controls carry no arcs. The shift and mbist
 modes are timed flat, with the netlist, the parasitics of the corner and the
-mode's SDC. The models hold neither the derates nor the clock uncertainty,
-which the chip applies in its own constraints. The reset inputs must be
+mode's SDC. The models do not hold the clock uncertainty, and they agree
+with flat timing when timed with the block's derates and uncertainty, which
+the chip applies in its own constraints. The reset inputs must be
 timed from the netlist, because the views are optimistic for them (section
 9.3).
 

@@ -66,8 +66,9 @@ proc port_slack {port side direction} {
     format %.4f [get_property [lindex $paths 0] slack]
 }
 
-# The view is timed with the block's own derates and uncertainty, which its
-# arcs leave out: without them its setup slacks read 0.28 ns better.
+# The view is timed with the block's own derates and uncertainty. Without
+# them its setup slacks read 0.28 ns better than flat, so the uncertainty is
+# not in its arcs.
 set stream [open $::env(OUT) w]
 puts $stream "port\tdirection\tsetup_ns\thold_ns"
 foreach port [all_inputs] {

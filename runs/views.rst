@@ -42,7 +42,7 @@ view's arcs begin. The worst slack from each input and into each output is
 compared, max and min. An arc off by more than 100 ps fails the check, and
 every arc off by more than 20 ps is listed. A first run timed the view
 without the derates and the uncertainty, and its setup slacks read 0.28 ns
-better than flat at every input, the setup uncertainty. So the view is timed
+better than flat at the inputs, by the setup uncertainty. So the view is timed
 with the SDC's derates and uncertainty, as the chip will time it.
 
 2  Hand-off SDC Against the Project's Constraints

@@ -95,8 +95,20 @@ proc limit_violators {check} {
     return $pins
 }
 
+# Case analysis holds test_mode and scan_en, and the timer then gives their
+# nets no slew at all, where sign-off still checks it. Their trees are
+# looked at once more with the two ports free.
 proc slew_violators {} {
-    return [limit_violators -max_slew]
+    set pins [limit_violators -max_slew]
+    set held [get_ports {test_mode scan_en}]
+    unset_case_analysis $held
+    foreach pin [limit_violators -max_slew] {
+        if {$pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    set_case_analysis 0 $held
+    return $pins
 }
 
 proc report_scenes {title} {

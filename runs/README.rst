@@ -18,8 +18,10 @@ two-round ECO of commit ``0977cad`` (record ``eco.rst``), and ``final RTL``
 from the RTL of commit ``95e438a`` with the flow and three-round ECO of
 commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"), and ``clock
 split`` from the same RTL with the clock split and ECO rounds of commit
-``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``). Its ``views`` row
-times the same layout in OpenSTA with the func hand-off SDC and the slow
+``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``), and ``matched
+capacity`` from the same RTL with the global router's reductions of commit
+``115f88a`` (record ``congestion.rst``). The ``views`` row of ``clock split``
+times that layout in OpenSTA with the func hand-off SDC and the slow
 parasitics, as ``make views-check`` does (record ``views.rst``). The record
 ``placement.rst`` describes the causes and fixes of the first rows.
 
@@ -46,9 +48,14 @@ clock split        place     +0.284     0          -0.713     not run   --     1
 clock split        route     +0.304     0          +0.011     19,221    0      152,964    3.07 mm2
 clock split        ECO       +0.137     0          +0.108     --        0      153,226    3.07 mm2
 clock split        views     +0.138     0          +0.109     --        --     153,226    3.07 mm2
+matched capacity   place     +0.250     0          -0.715     not run   --     141,124    2.90 mm2
+matched capacity   route     +0.185     0          +0.041     3,309     0      152,119    3.08 mm2
+matched capacity   ECO       +0.221     0          +0.128     --        0      152,286    3.08 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 Overflow is the global router's last count of tracks over capacity. The
+placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns
+period, before routing starts; every placed row since ``placement`` meets it. The
 detailed router ended with no violation in every run. The placed figures use
 placement parasitics with ideal clocks, the routed and ECO figures the
 extracted layout with propagated clocks. Up to the ``first ECO`` rows the

@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
+.PHONY: all synth units gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -73,6 +73,13 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/cells_by_unit.py $@ $(TOP) > $(SYNTH_DIR)/cells_by_unit.rpt
 	cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+# Cells of each unit in the placed and routed layouts, with the cells that
+# the layout added given to a unit by their nets
+units: $(OUT_DIR)/final.gds
+	python3 scripts/cells_by_unit.py $(OUT_DIR)/placed.def $(TOP) > $(OUT_DIR)/cells_by_unit_placed.rpt
+	python3 scripts/cells_by_unit.py $(OUT_DIR)/final.def $(TOP) > $(OUT_DIR)/cells_by_unit_routed.rpt
+	cat $(OUT_DIR)/cells_by_unit_placed.rpt $(OUT_DIR)/cells_by_unit_routed.rpt
 
 # ---------------------------------------------------------------- clock gating
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------
 # cells_by_unit.py
-# Cell count of each unit in a synthesized netlist
+# Cell count of each unit in a netlist or layout
 # ----------------------------------------------------------------
 
 import re
@@ -39,9 +39,101 @@ def leaf_count(modules, name, memo):
     return memo[name]
 
 
+def unit_of(name):
+    name = name.replace("\\", "")
+    if name.startswith("g_lane["):
+        return name.split(".u_lane")[0]
+    if name.startswith("u_"):
+        return re.split(r"[./]", name)[0]
+    if re.fullmatch(r"_\d+_(_\d+)?", name):
+        return "top"
+    return None
+
+
+def read_def(path):
+    """Instance -> master of every cell but macros and fillers, and the instances on each net."""
+    cells = {}
+    nets = []
+    section = None
+    statement = ""
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS") or line.startswith("NETS"):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section is None:
+                continue
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            text, statement = statement, ""
+            words = text.split()
+            if section == "COMPONENTS" and words[:1] == ["-"]:
+                if not re.match(r"RM_|sg13g2_(fill|decap)", words[2]):
+                    cells[words[1]] = words[2]
+            elif section == "NETS" and words[:1] == ["-"]:
+                nets.append(re.findall(r"\( (\S+) \S+ \)", text))
+    if not cells:
+        sys.exit(f"cells_by_unit.py: no cells in {path}")
+    return cells, nets
+
+
+def layout_counts(path):
+    """Cells of each unit by name, and cells that the layout named, given to a unit by their nets.
+
+    The layout names the buffers and tie cells that it adds and the cells
+    that its repair remaps. Each goes to the unit that holds most of the
+    named cells on its nets, repeated so that chains of such cells
+    follow their ends. Nets of more than 200 cells (clocks, resets, scan
+    enable) take no part. Cells whose nets reach no named cell stay
+    unassigned.
+    """
+    cells, nets = read_def(path)
+    units = {cell: unit_of(cell) for cell in cells}
+    neighbours = {cell: [] for cell in cells}
+    for members in nets:
+        members = [member for member in members if member in cells]
+        if len(members) > 200:
+            continue
+        for member in members:
+            if units[member] is None:
+                neighbours[member].extend(other for other in members if other != member)
+    added = {cell for cell, unit in units.items() if unit is None}
+    assigned = {}
+    while True:
+        found = {}
+        for cell in added - assigned.keys():
+            votes = Counter(units[other] or assigned.get(other) for other in neighbours[cell])
+            votes.pop(None, None)
+            if votes:
+                found[cell] = votes.most_common(1)[0][0]
+        if not found:
+            break
+        assigned.update(found)
+    named = Counter(unit for unit in units.values() if unit)
+    by_net = Counter(assigned.values())
+    if len(added) > len(assigned):
+        by_net["unassigned"] = len(added) - len(assigned)
+    return named, by_net
+
+
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: cells_by_unit.py NETLIST TOP")
+        sys.exit("usage: cells_by_unit.py NETLIST|DEF TOP")
+    if sys.argv[1].endswith(".def"):
+        named, by_net = layout_counts(sys.argv[1])
+        width = max(len(unit) for unit in list(named) + list(by_net))
+        print(f"{'unit':<{width}}  {'named':>8}  {'layout':>8}  {'cells':>8}")
+        for unit in sorted(set(named) | set(by_net)):
+            print(f"{unit:<{width}}  {named[unit]:>8}  {by_net[unit]:>8}  {named[unit] + by_net[unit]:>8}")
+        total_named = sum(named.values())
+        total_layout = sum(by_net.values())
+        print(f"{'total':<{width}}  {total_named:>8}  {total_layout:>8}  {total_named + total_layout:>8}")
+        return
+
     modules = read_modules(sys.argv[1])
     top = sys.argv[2]
     if top not in modules:

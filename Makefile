@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-.PHONY: all synth units gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power ci model bench clean FORCE
+.PHONY: all synth units gating floorplan place picture cts route gds eco views signoff early equiv gate gate-bad power power-figures ci model bench clean FORCE
 .DEFAULT_GOAL := all
 all: place
 
@@ -258,12 +258,15 @@ gate-bad: $(OUT_DIR)/final.gds
 # ---------------------------------------------------------------- power, IR drop and clock figures
 
 # The three workloads run on the flow's last netlist side by side, and
-# their activity gives the power of each, the full-load IR drop at the six
-# supply taps and, from the same layout, the clock figures.
+# their activity gives the power of each, the IR drop at the six supply
+# taps at each workload and at IR_SCALE times full-load power, and, from
+# the same layout, the clock figures. power-figures redoes all but the
+# simulations, from the activity that the last ones left.
 POWER_DIR  = $(BUILD)/power
 FINAL_DEF  = $(ECO_RESULTS)/6_eco.def
 FINAL_SPEF = $(ECO_RESULTS)/6_eco.spef
 WORKLOADS  = workload partial idle
+IR_SCALE   = 1.25
 OPENROAD   = openroad -exit -no_splash -threads $(THREADS)
 
 power: $(OUT_DIR)/final.gds
@@ -274,6 +277,9 @@ power: $(OUT_DIR)/final.gds
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	cat $(POWER_DIR)/sim/*.run; test $$failed = 0
+	$(MAKE) --no-print-directory power-figures
+
+power-figures: $(OUT_DIR)/final.gds
 	python3 scripts/power_sram.py $(FINAL_NETLIST) $(POWER_DIR)/sim $(POWER_DIR)/sram_power.tsv
 	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) OUT=$(POWER_DIR)/report \
 	    ACTIVITY="$(foreach test,$(WORKLOADS),$(test) $(POWER_DIR)/sim/$(test).saif)" \
@@ -281,11 +287,14 @@ power: $(OUT_DIR)/final.gds
 	python3 scripts/power_check.py --sim $(POWER_DIR)/sim --power $(POWER_DIR)/report \
 	    --sram $(POWER_DIR)/sram_power.tsv --summary $(POWER_DIR)/power_summary.rpt --pending signoff/pending
 	python3 scripts/ir_taps.py $(FINAL_DEF) $(POWER_DIR)/taps --toml $(CONFIG)
-	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) ACTIVITY=$(POWER_DIR)/sim/workload.saif \
+	rm -rf $(POWER_DIR)/ir
+	python3 scripts/saif_scale.py $(POWER_DIR)/sim/workload.saif $(IR_SCALE) $(POWER_DIR)/ir/workload_scaled.saif
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SCALE=$(IR_SCALE) SCALED_ACTIVITY=$(POWER_DIR)/ir/workload_scaled.saif \
+	    ACTIVITY="$(foreach test,$(WORKLOADS),$(test) $(POWER_DIR)/sim/$(test).saif)" \
 	    SRAM_POWER=$(POWER_DIR)/sram_power.tsv TAPS=$(POWER_DIR)/taps OUT=$(POWER_DIR)/ir \
 	    $(OPENROAD) scripts/ir_report.tcl > $(POWER_DIR)/ir.log 2>&1
 	python3 scripts/ir_check.py $(POWER_DIR)/ir.log $(POWER_DIR)/ir --power $(POWER_DIR)/power_summary.rpt \
-	    --taps $(POWER_DIR)/taps --summary $(POWER_DIR)/ir_summary.rpt
+	    --taps $(POWER_DIR)/taps --scale $(IR_SCALE) --summary $(POWER_DIR)/ir_summary.rpt
 	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) OUT=$(POWER_DIR)/clock \
 	    $(OPENROAD) scripts/clock_report.tcl > $(POWER_DIR)/clock_report.log 2>&1
 	python3 scripts/clock_check.py $(POWER_DIR)/clock --summary $(POWER_DIR)/clock_summary.rpt

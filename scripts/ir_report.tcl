@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------
 # ir_report.tcl
-# Static IR drop of both rails at full-load power
+# Static IR drop of both rails for each workload
 # ----------------------------------------------------------------
 
-# Run by openroad with DEF, SPEF, ACTIVITY (the full-load pin-level SAIF),
-# SRAM_POWER (the access-based macro power table), TAPS (the folder of
+# Run by openroad with DEF, SPEF, ACTIVITY (workload names and pin-level
+# SAIF files), SCALE (the factor on full-load power),
+# SCALED_ACTIVITY (the full-load SAIF at that factor), SRAM_POWER (the access-based macro power table), TAPS (the folder of
 # VDD.vsrc and VSS.vsrc) and OUT set.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set out  $::env(OUT)
-file mkdir $out
+file mkdir $::env(OUT)
 
 # ---------------------------------------------------------------- design
 
@@ -27,7 +27,9 @@ read_def $::env(DEF)
 read_sdc $root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
-read_saif -scope rauma_tb/dut $::env(ACTIVITY)
+
+set_pdnsim_net_voltage -net VDD -voltage 1.2
+set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # ---------------------------------------------------------------- SRAM power
 
@@ -39,29 +41,55 @@ set table [open $::env(SRAM_POWER)]
 gets $table
 while {[gets $table line] >= 0} {
     lassign [split $line \t] workload macro cell reads writes enabled cycles dynamic leakage
-    if {$workload eq "workload"} { dict set sram_power $macro $dynamic }
+    dict set sram_power $workload $macro $dynamic
 }
 close $table
 
 set macros [get_cells -filter "is_memory==1"]
-if {[llength $macros] != [dict size $sram_power] || [llength $macros] != 18} {
-    error "ir_report.tcl: [llength $macros] SRAM macros, [dict size $sram_power] in the power table"
+if {[llength $macros] != 18} {
+    error "ir_report.tcl: [llength $macros] SRAM macros, expected 18"
 }
-foreach macro $macros {
-    set name [get_full_name $macro]
-    if {![dict exists $sram_power $name]} { error "ir_report.tcl: no access power for $name" }
-    set_power_activity -pins [get_pins -of_objects $macro] -density 0 -duty 0
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] -power [dict get $sram_power $name]
+
+# Reading a SAIF file resets the macro pins, so this follows every read.
+proc set_sram_power {workload scale} {
+    global macros sram_power
+    if {![dict exists $sram_power $workload] || [dict size [dict get $sram_power $workload]] != 18} {
+        error "ir_report.tcl: the power table does not hold the 18 macros of $workload"
+    }
+    foreach macro $macros {
+        set name [get_full_name $macro]
+        if {![dict exists $sram_power $workload $name]} { error "ir_report.tcl: no $workload power for $name" }
+        set_power_activity -pins [get_pins -of_objects $macro] -density 0 -duty 0
+        set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] \
+            -power [expr {$scale * [dict get $sram_power $workload $name]}]
+    }
 }
 
 # ---------------------------------------------------------------- grid
 
-set_pdnsim_net_voltage -net VDD -voltage 1.2
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-
 # The analysis checks each grid's connectivity itself and logs it, so no
-# separate check is run.
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -vsrc $::env(TAPS)/$net.vsrc \
-        -voltage_file $out/ir_${net}_voltage.csv
+# separate check is run. Each case starts with a line that the check reads.
+proc analyze_case {name workload scale} {
+    puts "IR case $name activity $workload scale $scale"
+    foreach net {VDD VSS} {
+        analyze_power_grid -net $net -vsrc $::env(TAPS)/$net.vsrc \
+            -voltage_file $::env(OUT)/ir_${name}_${net}_voltage.csv
+    }
 }
+
+foreach {workload saif} $::env(ACTIVITY) {
+    read_saif -scope rauma_tb/dut $saif
+    set_sram_power $workload 1.0
+    analyze_case $workload $workload 1.0
+}
+
+# ---------------------------------------------------------------- full load, scaled
+
+# The scaled activity is the full-load SAIF with every toggle rate raised
+# by the factor, and the counted SRAM power is raised with it. A power set
+# on a standard cell with set_pdnsim_inst_power does not stand in for its
+# own: the solver was seen to draw both, while its report gave the set
+# power alone.
+read_saif -scope rauma_tb/dut $::env(SCALED_ACTIVITY)
+set_sram_power workload $::env(SCALE)
+analyze_case scaled workload $::env(SCALE)

@@ -43,7 +43,9 @@ independent, and so puts the macros at 21.1 mW at full load. The SRAM power
 below instead counts every read and write at the macro pins in the window and
 charges its energy from the kit's typical Liberty (91.8 pJ for a sample-cache
 read, 49.6 pJ for a kernel read), with leakage added. The IR analysis uses
-the same counted power. The commands are ``make power``.
+the same counted power. The commands are ``make power``, and ``make
+power-figures`` repeats all but the simulations from the activity files that
+they left.
 
 2  Power
 ========
@@ -107,37 +109,99 @@ of them while a host read of a core register was open at the AXI port, so no
 macro is enabled outside host access.
 
 4  Static IR Drop
-================
+=================
 
 The grid is fed at the six taps of each rail, which are found from the
 rail's TopMetal1 bars in the DEF at 1/6, 1/2 and 5/6 of the core width, so
 they follow the outline. The taps of this layout are listed below.
 
-====  ===============================================  ==================
+====  ===============================================  ====================
 Rail  Taps, x (um)                                     y (um), north, south
-====  ===============================================  ==================
+====  ===============================================  ====================
 VDD   641.04, 1882.80, 3124.56                         2546.26, 32.58
 VSS   641.04, 1882.80, 3124.56                         2530.26, 16.58
-====  ===============================================  ==================
+====  ===============================================  ====================
 
-The drop is solved by OpenROAD's power grid analysis at full-load power
-(136.0 mW), at the typical corner, with the sheet and via resistances of the
-technology LEF. The results are given below.
+The drop is solved by OpenROAD's power grid analysis at the typical corner,
+with the sheet and via resistances of the technology LEF, in four cases:
+each workload at its own power, and full load at 1.25 times its power, the
+case of the Rauma-SRC Specification's limit of 2 % (section 10.2). The
+sign-off limit of 1.6 % is that limit read at full-load power, and partial
+load and idle are held to it too. For the scaled case every time in the
+full-load activity file is divided by 1.25, so that each net toggles 1.25
+times as often at the same duty, and the counted SRAM power is multiplied
+by 1.25. The results are given below.
 
-====  ============  ==========  ==========  ===================  ======  ======
-Rail  Average (mV)  Worst (mV)  Worst (%)   Worst node (um)      Limit   Result
-====  ============  ==========  ==========  ===================  ======  ======
-VDD   4.62          6.67        0.56        (2593.0, 808.9)      1.6 %   pass
-VSS   4.42          6.36        0.53        (2444.2, 1961.8)     1.6 %   pass
-====  ============  ==========  ==========  ===================  ======  ======
+================  ====  ==========  ============  ==========  =========  ==================  ======  ======
+Case              Rail  Power (mW)  Average (mV)  Worst (mV)  Worst (%)  Worst node (um)     Limit   Result
+================  ====  ==========  ============  ==========  =========  ==================  ======  ======
+Full load         VDD   136.0       4.62          6.67        0.56       (2593.0, 808.9)     1.6 %   pass
+Full load         VSS   136.0       4.42          6.36        0.53       (2444.2, 1961.8)    1.6 %   pass
+1.25 x full load  VDD   168.0       5.68          8.25        0.69       (2527.7, 483.8)     2 %     pass
+1.25 x full load  VSS   168.0       5.43          7.86        0.66       (2444.2, 1961.8)    2 %     pass
+Partial load      VDD   19.5        0.71          1.48        0.12       (51.8, 869.4)       1.6 %   pass
+Partial load      VSS   19.5        0.75          1.54        0.13       (194.4, 2400.3)     1.6 %   pass
+Idle              VDD   10.7        0.44          1.11        0.09       (51.8, 869.4)       1.6 %   pass
+Idle              VSS   10.7        0.44          1.06        0.09       (194.4, 2400.3)     1.6 %   pass
+================  ====  ==========  ============  ==========  =========  ==================  ======  ======
 
-The worst drops lie below the mesh estimate of the Rauma-SRC Specification
-(section 10.2, 7.2 mV). Both worst nodes lie in the lane streets between
-the middle and east taps, on the Metal1 rails: the VDD node in the south
-street and the VSS node in the north one. Sign-off's own static analysis of
-the same layout reads 3.23 mV on VDD and 3.06 mV on VSS at nearby nodes,
-with ideal supplies at the same six points (record of the whole sign-off
-runs).
+The worst drops at full load lie below the mesh estimate of the Rauma-SRC
+Specification (section 10.2, 7.2 mV). Both worst nodes lie in the lane
+streets between the middle and east taps, on the Metal1 rails: the VDD node
+in the south street and the VSS node in the north one.
+
+The scaled case draws 168.0 mW, 1.235 times full-load power rather than 1.25
+times, because the clock network does not take the raised rate in full: in
+OpenSTA's report of the scaled activity its clock group rises 1.16 times and
+the flops 1.23 times, against 1.25 times for the combinational logic. Each
+drop is 1.24 times its full-load value. At exactly 1.25 times full-load
+power the VDD drop would be about 8.35 mV (0.70 %), against the limit of
+24 mV. The VSS worst node stays where it is, and the VDD node moves to
+another node of the south street. At partial load and idle the lanes draw
+little, and the worst nodes move to the west edge of the core, about 590 um
+west of the nearest taps.
+
+4.1  Comparison with Sign-off
+-----------------------------
+
+Sign-off's own static analysis of the same layout reads 3.23 mV (0.27 %) on
+VDD and 3.06 mV on VSS, at the same worst nodes (record of the whole sign-off
+runs). Both analyses solve the same routed grid with the same sheet and via
+resistances and no package or bump resistance, fed at the same six points of
+each rail (sign-off's sources are squares of 14 um on the bars, one of them
+5 um, and these are 20 um). They differ in the power that they are given.
+Sign-off's analysis takes 65.6 mW (58.3 mW for the cells and 7.3 mW for the
+macros in its power table) from its own power analysis, whose activity comes
+from its own simulation of the bench's ``+test=workload`` over the whole run
+of 667.3 us, with the macros' power as OpenSTA weighs it from their Liberty
+(section 1). This analysis takes 136.0 mW, the cell power of the last eight
+sample periods of that workload and the counted SRAM power. The drop per
+milliwatt is the same in both, 0.049 mV on VDD and 0.047 mV on VSS, so the
+difference in power accounts for the whole difference in drop.
+
+4.2  Rail Currents
+------------------
+
+The analysis draws from each rail the analysed power over the 1.20 V supply,
+as listed below.
+
+============================  ==========  =============
+Case                          Power (mW)  Current (mA)
+============================  ==========  =============
+Full load                     136.0       113.3
+1.25 times full load          168.0       140.0
+Partial load                  19.5        16.3
+Idle                          10.7        8.9
+============================  ==========  =============
+
+For the chip's grid, the block of run ``clock split`` draws 113 mA per rail
+at full load, at 1.20 V and the typical corner, and 142 mA at 1.25 times
+full-load power, the case of its IR limit (the scaled case above, at 1.235
+times, drew 140 mA). Each rail is fed at six taps on its TopMetal1 bars, at
+x = 641.04, 1882.80 and 3124.56 um from the die's lower left corner: VDD at
+y = 2546.26 um (north) and 32.58 um (south), VSS at y = 2530.26 um (north)
+and 16.58 um (south). How the current divides among the six taps was not
+measured.
 
 5  Clock Figures
 ================
@@ -175,10 +239,10 @@ pins is given below.
 =========  =========  =========  =========  ==========  =========
 Clock      Sinks      Count      Min (ns)   Mean (ns)   Max (ns)
 =========  =========  =========  =========  ==========  =========
-clk_core   registers  29,110     2.277      2.396      2.687
-clk_core   SRAMs      18         2.073      2.128      2.211
-clk_ctrl   registers  277        0.661      0.668      0.676
-tck        registers  222        0.545      0.552      0.560
+clk_core   registers  29,110     2.277      2.396       2.687
+clk_core   SRAMs      18         2.073      2.128       2.211
+clk_ctrl   registers  277        0.661      0.668       0.676
+tck        registers  222        0.545      0.552       0.560
 =========  =========  =========  =========  ==========  =========
 
 5.3  Port-Register Skew
@@ -219,12 +283,21 @@ Power and enable duty  ``power_report.tcl``,           a ratio or duty over its 
                        ``power_sram.py``,              idle outside host access, a failed or diverging
                        ``power_check.py``              bench run, a wrong window, a partly unknown net,
                                                        more than 0.5 % of pins without activity
-IR drop                ``ir_taps.py``,                 a drop over 1.6 %, a tap off its bar, a rail not
-                       ``ir_report.tcl``,              fed from its taps, analysed power more than 2 %
-                       ``ir_check.py``                 from the full-load power
+IR drop                ``ir_taps.py``,                 a drop over 1.6 % at a workload or over 2 % at
+                       ``saif_scale.py``,              1.25 times full load, a missing case or rail, a
+                       ``ir_report.tcl``,              tap off its bar, a rail not fed from its taps,
+                       ``ir_check.py``                 analysed power more than 2 % from the case's
+                                                       power, a scaled drop not 1.25 times the full-load
+                                                       drop within 2 %
 Clock figures          ``clock_report.tcl``,           a register clock pin without arrival, a clock
                        ``clock_check.py``              without registers or port registers
 =====================  ==============================  =================================================
+
+The check on the scaled drop guards the way the scaled current is given. A
+first scaled case, which gave each standard cell 1.25 times its power with
+``set_pdnsim_inst_power``, reported 170.0 mW but read 1.83 times the
+full-load drop: the solver drew the set power on top of the cell's own. The
+scaled case therefore raises the activity instead.
 
 A power ratio over its target is reported as a miss, and passes only while
 the open items name it (``idle_power``, ``partial_power``). Neither is named
@@ -240,4 +313,5 @@ does not. Nets that stay unknown through the whole window carry no switching
 which adds the datapaths of lanes 2 to 7 that never run in that test). The SRAM power is the counted
 access energy and leakage, without the small energy of clock edges while a
 macro is disabled. The grid analysis solves the drawn grid with the LEF's via
-resistance per cut and no package or bump resistance.
+resistance per cut and no package or bump resistance, and does not give the
+current of each tap.

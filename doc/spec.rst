@@ -29,9 +29,9 @@ kernel. A fetch predictor keeps a window of eight 32-sample blocks for every
 track and requests blocks from the memory fabric on the west edge ahead of
 travel. The host reaches the block over AXI4-Lite on a 54 MHz control clock.
 
-The block is one flat level, ``rauma_src``, of about 102,000 placed cells and
-18 SRAM macros. The lanes keep their hierarchy through synthesis and each is
-placed in its own region.
+The block is one flat level, ``rauma_src``, of 141,907 placed cells (run
+``clock split``) and 18 SRAM macros. The lanes keep their hierarchy through
+synthesis and each is placed in its own region.
 
 The main figures are listed below. An estimate is marked as such, and a figure
 that needs a run that has not yet happened is marked as not yet measured.
@@ -46,12 +46,14 @@ Sample-cache read path slack, slow corner      0.88 ns              estimate fro
 Fill lead at 8x against L_MAX                  9,000 / 1,024 cyc.   derived (section 7.3)
 Mean SRAM enable duty, partial load            3.0 %                derived (section 6.3), limit 6 %
 Macro area                                     2.96 mm2             kit LEF
+Cells, synthesized / placed                    119,789 / 141,907    measured (section 3)
 Standard-cell area, placed / routed            2.86 / 3.07 mm2      measured (runs table)
 Core outline                                   3.73 x 2.48 mm       fixed at RTL freeze
 Utilization, placed / routed                   63.1 / 65.2 %        measured, target 63 %
-Full-load power                                160 mW               estimate, not yet measured
-Static IR drop, worst node, full load          0.60 %               estimate, limit 1.6 %
-Idle and partial-load standard-cell power      15 % / 25 % of full  targets, not yet measured
+Full-load power                                136.3 mW             measured, run ``clock split``
+Static IR drop, worst node, full load          0.56 %               measured (VDD), limit 1.6 %
+Static IR drop, worst node, 1.25 x full load   0.69 %               measured (VDD, at 1.235 x), limit 2 %
+Idle / partial-load cell power, of full load   13.7 / 20.2 %        measured, targets 15 / 25 %
 =============================================  ===================  =======================================
 
 2  Function and Arithmetic
@@ -160,26 +162,70 @@ block b.
 3  Units
 ========
 
-The block has five units and the test logic. The instance names are fixed,
-and scripts find objects by them. Cell counts are estimates until the first
-synthesis.
+The block has five units, the test logic and two small blocks on the core
+side of the host port. The instance names are fixed, and scripts find objects
+by them. The cell counts below are measured on run ``clock split``. The
+synthesized count is taken from the netlist of synthesis. The placed count is
+taken from the placed layout, which swaps in scan flops, adds buffers and tie
+cells and remaps cells in its repair. A cell that placement adds or renames
+is counted in the unit that holds most of the cells on its nets, leaving out
+nets of more than 200 cells (clocks, resets, scan enable).
 
-==========================  ================  ===============================================  ============
-Instance                    Module            Function                                         Cells
-==========================  ================  ===============================================  ============
-``u_sequencer``             rauma_sequencer   Ramps ratio and position from the state          6,000
-                                              SRAMs ``u_pos_ram`` and ``u_motion_ram``,
-                                              sends one descriptor per active track
-``u_fetch``                 rauma_fetch       Keeps each track's window, requests blocks,      9,000
-                                              takes fills
-``g_lane[k].u_lane``        rauma_lane        Kernel evaluation and MAC, with                  9,500 each
-                                              ``u_sample_ram`` and ``u_kernel_ram``
-``u_gather``                rauma_gather      Holds the 64 results, sends the eight beats      4,500
-``u_regfile``               rauma_regfile     AXI4-Lite slave, register file, host access      3,500
-                                              to the core
-``u_tap``, ``u_mbist``      rauma_tap,        TAP and March C- controller, collars in the      2,500
-                            rauma_mbist       SRAM wrappers
-==========================  ================  ===============================================  ============
+==========================  ====================  ==========================================  ===========  ===========
+Instance                    Module                Function                                    Synthesized  Placed
+==========================  ====================  ==========================================  ===========  ===========
+``u_sequencer``             rauma_sequencer       Ramps ratio and position from the state     19,641       23,779
+                                                  SRAMs ``u_pos_ram`` and ``u_motion_ram``,
+                                                  sends one descriptor per active track
+``u_fetch``                 rauma_fetch           Keeps each track's window, requests         9,598        12,330
+                                                  blocks, takes fills
+``g_lane[k].u_lane``        rauma_lane            Kernel evaluation and MAC, with             10,236 each  11,804 to
+                                                  ``u_sample_ram`` and ``u_kernel_ram``                    11,996 each
+``u_gather``                rauma_gather          Holds the 64 results, sends the eight       3,187        4,410
+                                                  beats
+``u_regfile``               rauma_regfile         AXI4-Lite slave and register file on the    1,164        1,400
+                                                  control clock
+``u_core_port``             rauma_core_port       Core side of the host handshake and         1,157        1,437
+                                                  address decode
+``u_enable_monitor``        rauma_enable_monitor  Per-frame count of SRAM enable cycles       640          697
+``u_tap``, ``u_mbist``      rauma_tap,            TAP and March C- controller, collars in     2,019        2,245
+                            rauma_mbist           the SRAM wrappers
+Top level                   rauma_src             Reset synchronizers and top-level logic     495          408
+All                                                                                           119,789      141,907
+==========================  ====================  ==========================================  ===========  ===========
+
+The eight lanes hold 81,888 synthesized and 95,201 placed cells, 68 % and
+67 % of the block. The clock trees, hold buffers and the timing ECO bring the
+routed layout to 153,226 cells (runs table). ``make units`` gives the placed
+and routed counts by unit, and ``make synth`` the synthesized ones.
+
+3.1  Lane count
+---------------
+
+The lane count ``LANES`` is 8, and it stays at 8. Lane k serves tracks 8k to
+8k+7, and the sample cache addresses a track by three bits (section 2.4), so
+eight lanes of eight are the only split of the 64 tracks that the datapath
+holds. A full-load lane runs 8 x 192 = 1,536 taps in a frame, which is
+exactly the limit on lane time (section 5.2), so no lane can take a ninth
+track. Seven lanes would give at least one lane ten tracks, 1,920 taps. The
+RTL takes ``LANES`` from 4 to 8 and leaves lanes ``LANES`` to 7 out, with
+their tracks never computed.
+
+The floorplan (section 9) places four lane columns in each street, and the
+outline was sized for the 18 macros and the measured placed area of 5.82 mm2
+(5.87 mm2 on run ``clock split``). A synthesis of the RTL of commit
+``95e438a`` with ``LANES`` = 7, with the same script and constraints, gives
+the counts below. It was not laid out.
+
+==========  =========  ======  ===========================================
+``LANES``   Cells      Macros  Tracks computed
+==========  =========  ======  ===========================================
+8           119,789    18      64
+7           109,186    16      56 (tracks 56 to 63 have no lane)
+==========  =========  ======  ===========================================
+
+Lane 7's column would stand empty, so the outline would not shrink, and the
+block would no longer compute every track.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``rauma_sram_1024x64``,
 ``rauma_sram_256x64`` and ``rauma_sram_64x64`` (each with its macro as
@@ -724,8 +770,12 @@ directional sheets, ideal taps and no via resistance, gives 6.7 mV for
 uniform current and 7.2 mV (0.60 %) with the macro current placed on the
 macros. The worst node is at (1.29 mm, 1.28 mm) and its mirror image at
 (2.56 mm, 1.28 mm). Without the bars the same grid reaches 31.9 mV, above the
-limit. The estimate leaves a factor of 2.7 in current. The drop is not yet
-measured.
+limit. The estimate leaves a factor of 2.7 in current.
+
+On run ``clock split`` full load measures 136.3 mW, 113 mA per rail, and the
+worst drop is 6.67 mV (0.56 %) on VDD at full-load power and 8.25 mV (0.69 %)
+at 1.235 times it, the nearest to 1.25 times that the scaled activity gives
+(Rauma-SRC Power, IR Drop and Clock Figures, section 4).
 
 10.3  Clock gating
 ------------------

@@ -4,9 +4,9 @@
 # ----------------------------------------------------------------
 
 # Run by openroad with DEF, SPEF, ACTIVITY (workload names and pin-level
-# SAIF files), SCALE (the factor on full-load power),
-# SCALED_ACTIVITY (the full-load SAIF at that factor), SRAM_POWER (the access-based macro power table), TAPS (the folder of
-# VDD.vsrc and VSS.vsrc) and OUT set.
+# SAIF files), SCALE (the factor on full-load power), SCALED_ACTIVITY (the
+# full-load SAIF at that factor), SRAM_POWER (the access-based macro power
+# table), TAPS (the folder of VDD.vsrc and VSS.vsrc) and OUT set.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $::env(OUT)

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # Makefile
-# Model checking of the fetch protocol models
+# Model checking of the fetch protocol models and mutant proofs
 # ----------------------------------------------------------------
 
 RUMUR   ?= rumur
@@ -11,7 +11,7 @@ BUILD   ?= ../build/formal
 
 MODELS  := fill_protocol window_pipeline
 
-.PHONY: all clean
+.PHONY: all mutants mutants-open clean
 .SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%.log)
@@ -39,6 +39,15 @@ $(BUILD)/%.log: $(BUILD)/%
 	  echo "$*: FAILED"; exit 1; \
 	fi; \
 	mv $@.run $@; echo "$*: passed"
+
+# Mutant proofs, one thread each. Every proof and planted mutant must end
+# as expected, or the target fails. mutants-open holds the lane gate proof,
+# which has not ended within LIMIT and fails until it does.
+mutants:
+	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
+
+mutants-open:
+	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=2400 ./mutants/proofs.sh open
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------
+# proofs.sh
+# Proofs of the mutants that the bench cannot reach
+# ----------------------------------------------------------------
+#
+# proofs.sh [held|open]
+#
+# Each survivor of the mutant draw is proven to change no output, and a
+# planted mutant at the same place that does change one must be found by
+# the same proof. Any other verdict, a time-out or an error fails. The
+# held set is the proofs that stand. The open set is the lane gate proof,
+# which has not ended within its time limit.
+
+set -u
+set_name=${1:-held}
+cd "$(dirname "$0")"
+jobs=${JOBS:-4}
+build=${BUILD:-../../build/formal}/mutants
+mkdir -p "$build"
+
+# ---------------------------------------------------------------- edits
+
+# 1: span_offset[0] stuck at 1 in the compare of span mask bit 1 (planted: bit 0)
+span_1='s/\(i >= int.\(span_offset\[2:0\]\)\)/(i >= int'\''(span_offset[2:0] | ((i == 1) ? 3'\''d1 : 3'\''d0)))/'
+span_0='s/\(i >= int.\(span_offset\[2:0\]\)\)/(i >= int'\''(span_offset[2:0] | ((i == 0) ? 3'\''d1 : 3'\''d0)))/'
+
+# 2: kernel_write_valid_q never reset (planted: kpend_q never reset, on its gated clock)
+write_valid='s/\n\s+kernel_write_valid_q <= 1.b0;//; s/\n\s+kernel_write_valid_q <= kw_valid;//; s/(\n  rauma_clock_gate u_kinput_gate)/\n  always_ff \@(posedge clk)\n    kernel_write_valid_q <= kw_valid;\n$1/'
+pending='s/(if \(!rst_n\) begin)\n\s+kpend_q <= 1.b0;/$1/'
+
+# 16: second stage of the request synchronizer never reset (planted: first stage)
+second_stage='s/\n\s+second_stage <= .0;//; s/\n\s+second_stage <= first_stage;//; s/(\n\s+assign q)/\n    always_ff \@(posedge clk)\n        second_stage <= first_stage;\n$1/'
+first_stage='s/\n\s+first_stage  <= .0;//; s/\n\s+first_stage  <= d;//; s/(\n\s+assign q)/\n    always_ff \@(posedge clk)\n        first_stage <= d;\n$1/'
+
+# 29: lane clock gate held open (planted: held closed)
+gate_open='s/\.enable      \(gate_enable\)/.enable      (1'\''b1)/'
+gate_closed='s/\.enable      \(gate_enable\)/.enable      (1'\''b0)/'
+
+# ---------------------------------------------------------------- runs
+
+run() {
+    "$@" > "$build/$2.out" 2>&1
+    echo $? > "$build/$2.status"
+}
+
+names=()
+start() {
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n
+    done
+    names+=("$2")
+    run "$@" &
+}
+
+if [ "$set_name" = open ]; then
+    start ./prove.sh lane_gate_open      lane_wrapper       387 338 rauma_lane.sv       "$gate_open"    pass lane_connect.ys
+    start ./prove.sh lane_gate_closed    lane_wrapper       387 338 rauma_lane.sv       "$gate_closed"  fail lane_connect.ys
+else
+    start ./prove.sh front_write_valid   lane_front_wrapper 818 464 rauma_lane_front.sv "$write_valid"  pass
+    start ./equiv.sh fetch_span_mask     rauma_fetch                rauma_fetch.sv      "$span_1"       pass
+    start ./equiv.sh fetch_span_mask_bad rauma_fetch                rauma_fetch.sv      "$span_0"       fail
+    start ./prove.sh sync_second_stage   core_port_wrapper  654 229 rauma_sync.sv       "$second_stage" pass
+    start ./prove.sh front_pending       lane_front_wrapper 818 464 rauma_lane_front.sv "$pending"      fail
+    start ./prove.sh sync_first_stage    core_port_wrapper  654 229 rauma_sync.sv       "$first_stage"  fail
+fi
+wait
+
+# ---------------------------------------------------------------- summary
+
+failed=0
+for name in "${names[@]}"; do
+    tail -1 "$build/$name.out"
+    [ "$(cat "$build/$name.status" 2>/dev/null)" = 0 ] || failed=$((failed + 1))
+done
+if [ $failed -ne 0 ]; then
+    echo "mutant proofs, $set_name set: $failed of ${#names[@]} FAILED"
+    exit 1
+fi
+echo "mutant proofs, $set_name set: all ${#names[@]} as expected"

@@ -98,3 +98,121 @@ reset, core access in flight", and section 4.3, which answers a KSEG_WRITE
 only once all eight copies are written. The bench prints the case as a miss
 and does not fail the run on it, so that the run and the mutant check keep
 their other checks. The miss stays until the RTL is changed.
+
+4  Tests and proofs for the survivors
+====================================
+
+The five survivors of section 2 were taken up again on the RTL of commit
+``95e438a`` without a change of the RTL or the draw. Each was either to be
+caught by a bench test within the Rauma-SRC Interface or proven to change
+no output under every input that the interface allows.
+
+4.1  Tests considered
+---------------------
+
+The interface allows the core reset to be asserted at any time, including
+between clock edges, with a minimum low time of 200 ns while the core and
+control clocks run (Rauma-SRC Specification, section 8.2). The clocks may
+not stop during a reset, and ``test_mode`` is static. Within these rules the
+following cases were worked through by reading the RTL and the mutated
+netlist of the previous draw. None was run as a bench test, and for numbers
+1, 2 and 16 the proofs of section 4.2 cover every case.
+
+- A core reset asserted between the edges of a KSEG_WRITE's cycles, and
+  between the edges of a host request. The never-reset flops (numbers 2 and
+  16) then keep their value for less than a cycle. Their fan-out is held
+  by the same reset, and the first edge inside the reset clears them,
+  because their inputs are reset flops of the same domain.
+- A TARGET write to track 41 in the last cycle before a sweep, in every
+  cycle of a sweep and at the end of the sweep's issue, and a core reset
+  between the falling and rising edge of the write cycle. With its clock
+  inverted, the staging register of number 3 loads at the falling edge of
+  the write cycle, half a cycle early, with data that is held for the whole
+  access. Every reader samples it at a rising edge. The one reader that can
+  sample it at the edge ending the write cycle is the state stage in its
+  bubble after the sweep's last entry, and the value it takes there rides
+  invalid bubbles down the pipeline to the state SRAMs' data pins while
+  they are not written. A reset in the half cycle clears both copies.
+- Every cycle in which lane 6's gated registers hold while the gate is
+  closed (number 29). The inputs of the gated lane logic change only while
+  the gate is open, and the seven-cycle tail returns its pulses to 0, so the
+  extra edges load the same values or data that is reloaded before use.
+  With ``test_mode`` = 1 every gate is forced open, in both copies.
+- For number 1 no input matters: the mutated compare ``1 >= {o[2:1], 1}``
+  equals ``1 >= o`` for every offset o.
+
+No test within the interface can catch these five, and none was added to
+the bench.
+
+4.2  Proofs
+-----------
+
+The proofs are described in the Formal models datasheet, section 6, and run
+by ``make -C formal mutants``. Each runs on a unit with its mutant made by a
+perl edit of the committed RTL, with the clock, the asynchronous resets and
+the clock gate latches modelled at every step, and each is seen to fail on a
+planted mutant at the same place that changes an output.
+
+The outcome of each survivor is given below.
+
+======  ==========================================  ==================================================
+Number  Mutant                                      Outcome
+======  ==========================================  ==================================================
+1       ``span_offset[0]`` stuck at 1 in the        Proven equal on ``rauma_fetch`` (fetch_span_mask),
+        compare of span mask bit 1                  95 s
+2       ``kernel_write_valid_q`` of lane 0 never    Proven equal on the core reset synchronizer, core
+        reset                                       port and lane front (front_write_valid), 177 s
+3       Clock inverted at the target gate of        Open. Neither caught nor proven, see below
+        track 41
+16      ``u_req_sync.second_stage`` never reset     Proven equal on the core reset synchronizer and
+                                                    core port (sync_second_stage), 16 s
+29      Lane 6 clock gate enable stuck at 1         Open. The lane proof did not end in 2,400 s
+======  ==========================================  ==================================================
+
+Number 29 was tried on ``rauma_lane`` with its macros abstracted. The
+planted mutant (the gate held closed) was found in 18 s, but ``abc pdr``
+was stopped at 2,400 s without a verdict, and k-induction with ``smtbmc``
+failed its induction step at depth 30. The proof must relate registers of
+the accumulator and the serial gain, which the extra edges change while the
+lane is idle and which are reloaded before they are used, and it did not
+find that relation. The attempt stays in as ``make -C formal mutants-open``,
+which fails until the proof ends.
+
+Number 3 was not proven. By the reading of section 4.1 its effect reaches
+the sequencer's pipeline in invalid bubbles, so a proof must take in the
+sequencer with its 64 staging tracks and the registers of the lanes and the
+fetch predictor that take its outputs only when valid. That is several
+times the size of the lane proof that did not end, and it was not run.
+
+4.3  Sign-off run
+-----------------
+
+The draw was run again on the RTL and bench of commit ``46d5d17``, which
+this attempt leaves unchanged::
+
+    signoff run signoff/rauma_src.toml --only design,bench,coverage,mutants -j 3 \
+        --out /var/cache/rauma-mut/so-mut
+
+It ended as before, with design, bench (13 of 13) and coverage passed and
+the mutant draw open after 1,224 s::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF PARTIAL rauma_src (not signed off): 3 passed; open: mutants
+
+The draw over control logic passed (17 of 20, with survivors 99, 105 and
+108). The bench's note that its runs took 42 s in all, against 40 s, stands.
+
+The figures before and after this attempt are given here.
+
+=====================================  ==============  ==============
+Item                                   Section 2       This attempt
+=====================================  ==============  ==============
+Caught by the bench, all modules       25 of 30        25 of 30
+Proven to change no output             0               3 (1, 2, 16)
+Neither caught nor proven              5               2 (3, 29)
+=====================================  ==============  ==============
+
+The item therefore stays open in ``signoff/pending`` as a miss of one
+mutant. Catching or settling number 3 or 29 needs a larger proof or a
+change of the RTL (for example, a staging register whose clock cannot be
+inverted without a functional effect), which is left to the design.

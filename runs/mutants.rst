@@ -172,7 +172,10 @@ Number  Mutant                                      Outcome
 Number 29 was tried on ``rauma_lane`` with its macros abstracted. The
 planted mutant (the gate held closed) was found in 18 s, but ``abc pdr``
 was stopped at 2,400 s without a verdict, and k-induction with ``smtbmc``
-failed its induction step at depth 30. The proof must relate registers of
+failed its induction step at depth 30. A run of ABC on the same proof's AIG
+with signal correspondence first (``scorr`` and ``&scorr``, which took the
+7,997 latches of both copies only to 6,704) and ``pdr`` after it was also
+undecided at 2,300 s, in frame 23. The proof must relate registers of
 the accumulator and the serial gain, which the extra edges change while the
 lane is idle and which are reloaded before they are used, and it did not
 find that relation. The attempt stays in as ``make -C formal mutants-open``,

@@ -20,7 +20,10 @@ commit ``266e8f5`` (record ``eco.rst``, section "Final RTL"), and ``clock
 split`` from the same RTL with the clock split and ECO rounds of commit
 ``dac3e18`` (records ``clock_tree.rst`` and ``eco.rst``), and ``matched
 capacity`` from the same RTL with the global router's reductions of commit
-``115f88a`` (record ``congestion.rst``). The ``views`` row of ``clock split``
+``115f88a`` (record ``congestion.rst``). The ``release`` rows come from a
+clean clone of commit ``1057294``, whose ECO also checks the slew of the
+test_mode and scan_en trees (record ``eco.rst``, section "Release"), and its
+whole sign-off run is in ``signoff.rst``. The ``views`` row of ``clock split``
 times that layout in OpenSTA with the func hand-off SDC and the slow
 parasitics, as ``make views-check`` does (record ``views.rst``). The record
 ``placement.rst`` describes the causes and fixes of the first rows.
@@ -51,6 +54,9 @@ clock split        views     +0.138     0          +0.109     --        --     1
 matched capacity   place     +0.250     0          -0.715     not run   --     141,124    2.90 mm2
 matched capacity   route     +0.185     0          +0.041     3,309     0      152,119    3.08 mm2
 matched capacity   ECO       +0.221     0          +0.128     --        0      152,286    3.08 mm2
+release            place     +0.250     0          -0.715     not run   --     141,124    2.90 mm2
+release            route     +0.185     0          +0.041     3,309     0      152,119    3.08 mm2
+release            ECO       +0.170     0          +0.139     --        0      152,283    3.08 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 Overflow is the global router's last count of tracks over capacity. The

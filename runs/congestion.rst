@@ -153,6 +153,10 @@ Nets across the wall band         1,590           1,553
 Router violations                 0               0
 ================================  ==============  ==================
 
+Sign-off then found four slew misses on the test_mode tree of this layout
+that the ECO could not see, and the ECO was mended for them (``eco.rst``,
+section "Release"). Run ``release`` is the same routed layout with that ECO.
+
 The ECO still adds repeaters at the wall's ends, 11 in both runs, for nets from the core port that the detailed router leads round
 the wall. The wall-end repeaters are therefore still needed.
 

@@ -192,3 +192,41 @@ Router and antenna violations      0, 0        0, 0        --
 The flow's report of the result reads func setup +0.137 ns and slow hold
 +0.108 ns, with 153,226 cells. Sign-off's figures for this layout are in
 ``signoff.rst``.
+
+Release
+=======
+
+The layout of run ``matched capacity`` passed sign-off's slack check in
+every mode and corner, but its electrical check found four pins over the
+slew limit at the slow corner, in every mode. The ECO's own last round had
+counted none.
+
+::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst g_lane[1].u_lane.u_front.u_cycles_gate.u_cell/SCE 3.309 ns (at most 2.507)
+
+All four hang on one repair inverter (``rebuffer25180``) that drives the
+scan enables of clock gates in lanes 1, 4 and 5, on the test_mode tree. The
+ECO times each mode with its case analysis, which holds test_mode and
+scan_en constant, and the timer then gives their nets no slew. Sign-off
+checks them all the same. The ECO's slew check now frees both ports while it
+looks for violators and sets them again afterwards (commit ``4e84412``).
+On the same routed layout the rounds then ran as below.
+
+=================================  ==========  ==========  ==========  ==========
+Figure, ECO's fresh view           Round 1     Round 2     Round 3     Round 4
+=================================  ==========  ==========  ==========  ==========
+Setup at the start (ns)            -0.590      +0.191      +0.171      +0.170
+Hold at the start (ns)             -0.014      +0.015      +0.031      +0.031
+Pins over the slew limit           117         1           1           0
+Pins over the load limit           58          2           0           0
+Drivers sized up for slew          47          1           1           --
+Wall repeaters added               11          0           0           --
+Port buffers added                 93          0           0           --
+Cells added, resized               150, 138    14, 11      0, 2        none
+=================================  ==========  ==========  ==========  ==========
+
+The flow's report of the result reads func setup +0.170 ns and hold
++0.139 ns, with 152,283 cells. Sign-off's slack, electrical and clock checks
+(``signoff run --only slack,electrical,clocks``) passed on it before the
+clean rebuild of run ``release``, which gave the same layout.

@@ -18,10 +18,11 @@ a port of the memory fabric and a supply on TopMetal2. The ports and registers
 are defined in the Rauma-SRC Interface, and the function, floorplan and power
 grid in the Rauma-SRC Specification.
 
-The layout figures below come from run ``clock split``: the RTL of commit
-``95e438a`` laid out by the flow and ECO of commit ``dac3e18``. They were
+The layout figures below come from run ``release``, the RTL of commit
+``95e438a`` laid out by the flow and ECO of commit ``1057294``. They were
 read from its hand-off views (section 9) and must be read again from the
-views of any later layout.
+views of any later layout. The few figures that belong to the earlier run
+``clock split`` name it.
 
 2  Clocks
 =========
@@ -52,16 +53,16 @@ late arrival, so that the 5 % derates cancel. Each corner is timed with its
 own Liberty and parasitics (wire capacitance 1.12 times nominal at the slow
 corner and 0.88 times at the fast one). The Rauma-SRC Power, IR Drop and
 Clock Figures, section 5, times the slow corner with nominal parasitics, and
-so reads the core registers 0.09 ns earlier. The figures of run ``clock
-split`` are given below.
+so reads the core registers 0.13 ns earlier. The figures of run ``release``
+are given below.
 
 =========  =========  ======  ==============================  ==============================
 Clock      Sinks      Count   Slow: min, mean, max (ns)       Fast: min, mean, max (ns)
 =========  =========  ======  ==============================  ==============================
-clk_core   registers  29,110  2.369, 2.490, 2.820             1.099, 1.170, 1.342
-clk_core   SRAMs      18      2.155, 2.212, 2.314             1.024, 1.054, 1.090
-clk_ctrl   registers  277     0.693, 0.701, 0.712             0.311, 0.322, 0.331
-tck        registers  222     0.557, 0.564, 0.572             0.258, 0.265, 0.271
+clk_core   registers  29,110  2.957, 3.133, 3.440             1.320, 1.398, 1.556
+clk_core   SRAMs      18      2.778, 2.815, 2.896             1.252, 1.270, 1.299
+clk_ctrl   registers  277     0.823, 0.833, 0.848             0.379, 0.386, 0.393
+tck        registers  222     0.605, 0.611, 0.624             0.269, 0.272, 0.285
 =========  =========  ======  ==============================  ==============================
 
 2.2  Port Registers
@@ -73,21 +74,23 @@ corner (section 9.2). The chip's clock tree must therefore treat each clock
 pin as a sink whose insertion delay is the mean of the table above, and
 allow for the spread of the port registers around it. A port register is a
 register whose D is reached from an input, or whose Q reaches an output,
-through logic alone. The spread of run ``clock split`` is given below, as the
+through logic alone. The spread of run ``release`` is given below, as the
 earliest and latest port register less the mean.
 
 =========  =====  ======================  ======================  ===========
 Clock      Count  Slow (ns)               Fast (ns)               Skew, slow
 =========  =====  ======================  ======================  ===========
-clk_core   376    -0.121 to +0.142        -0.045 to +0.068        0.264 ns
-clk_ctrl   96     -0.008 to +0.008        -0.011 to +0.009        0.015 ns
-tck        10     -0.007 to +0.008        -0.001 to +0.006        0.014 ns
+clk_core   376    -0.113 to +0.142        -0.036 to +0.077        0.255 ns
+clk_ctrl   96     -0.009 to +0.007        -0.007 to +0.007        0.017 ns
+tck        10     -0.006 to +0.012        -0.002 to +0.012        0.018 ns
 =========  =====  ======================  ======================  ===========
 
-The reference registers of run ``clock split`` lie within 1.2 ps of the mean
-at the slow and fast corners (``u_fetch.g_window[34].low_q[22]$_DFF_PN0_``
-for ``clk_core``). Sign-off measures its own port-register skew, 0.132 ns for
-``clk_core`` at the slow corner against a limit of 0.5 ns.
+The reference registers of run ``release`` lie within 1.3 ps of the mean at
+the slow and fast corners
+(``g_lane[5].u_lane.u_core.u_queue.g_entry[6].data_q[48]$_DFF_PN0_`` for
+``clk_core``). Sign-off measures its own port-register skew, and on run
+``clock split`` read 0.132 ns for ``clk_core`` at the slow corner against a
+limit of 0.5 ns.
 
 3  Resets
 =========
@@ -159,17 +162,18 @@ The block's static IR drop limit is 2 % per rail at 1.25 times full-load
 power. This is the block's share only, and the drop in the chip's TopMetal2
 and beyond adds to it. The rail currents, the tap positions and the block's
 drop are given in the Rauma-SRC Power, IR Drop and Clock Figures, section 4.
-On run ``clock split`` the block takes 136.3 mW at full load at the typical
-corner, and its worst static drop from the six taps of each rail is 6.67 mV
-(0.56 %) on VDD and 6.36 mV (0.53 %) on VSS, against 1.6 % at full load.
+On run ``release`` the block takes 136.3 mW at full load at the typical
+corner, and its worst static drop from the six taps of each rail is 6.66 mV
+(0.56 %) on VDD and 6.33 mV (0.53 %) on VSS, against 1.6 % at full load.
 
 7  Outline, Pins and Layers
 ===========================
 
 The block is a rectangle of 3765.60 um by 2563.46 um, long from west to
-east, with its origin at the south-west corner (hand-off LEF of run ``clock
-split``). The core takes 3725.28 um by 2479.68 um of it. Every signal pin is
-a shape on the outline, placed by port group as the table below gives it.
+east, with its origin at the south-west corner (hand-off LEF of run
+``release``). The core takes 3725.28 um by 2479.68 um of it. Every signal
+pin is a shape on the outline, placed by port group as the table below gives
+it.
 The position is that of the pin's centre along its edge, from the west edge
 for the north and south edges and from the south edge for the west and east
 edges.
@@ -214,7 +218,7 @@ with ``clk`` and ``ctrl_clk`` clocked together at 25 MHz. Each bit appears at
 Capture uses ``test_mode`` = 1 and ``scan_en`` = 0. The TAP's flops and the
 first stage of each synchronizer are not scanned. The second stages of the
 three reset synchronizers are scanned, and with ``test_mode`` = 1 a 0 in them
-resets nothing. The chain lengths of run ``clock split`` are given below.
+resets nothing. The chain lengths of run ``release`` are given below.
 
 ==========================  ==============
 Chains                      Length (flops)
@@ -250,7 +254,7 @@ The BIST overwrites every macro, so the outputs have no meaning from the start
 of the run until the core reset, and the kernel must be reloaded before any
 track is played. A core reset during the run makes its verdict invalid. The
 register layout and the macro numbering are those of the Rauma-SRC
-Interface, section 7. On the netlist of run ``clock split`` the BIST run
+Interface, section 7. On the netlist of run ``release`` the BIST run
 reported DONE 96.1 us after the start request, after 39 polls at 20 MHz
 ``tck`` (one every 40 cycles), with every FAIL bit 0. Each macro saw ten
 accesses per word (March C-). A stuck read data bit in any one macro set its
@@ -326,26 +330,26 @@ takes the block's instance path as its prefix.
 parasitics of each corner, once with the project's constraints and once with
 the hand-off SDC, in every mode at the slow, typical and fast corners. The
 setup and hold slack of every endpoint must agree within 5 ps. On run
-``clock split`` they agreed within 1.3 ps, and the worst slacks within 1 ps
-(run record Hand-off Views, section 2). It then reads the LEF and each
-Liberty view back in OpenROAD, and times each view as the one cell of a
-wrapper against flat timing of the netlist at its corner. Every arc of the
-func mode agreed within 35 ps, except the reset inputs, whose view is
-optimistic by up to 0.91 times the clock's insertion delay (same record,
-section 3).
+``release`` they agreed within 1.1 ps, and the worst slacks within 1 ps. It
+then reads the LEF and each Liberty view back in OpenROAD, and times each
+view as the one cell of a wrapper against flat timing of the netlist at its
+corner. On the same run every arc of the func mode agreed within 35 ps,
+except the reset inputs, whose view is optimistic by up to 0.92 times the
+clock's insertion delay.
 ``make views-check-bad`` shows that both comparisons catch a broken input.
 
 10  Status
 ==========
 
-The block is not signed off. The whole sign-off run of run ``clock split``
+The block is not signed off. No sign-off result of run ``release`` is given
+here, so this section belongs to run ``clock split``. Its whole sign-off run
 passed every item but the mutant draw, which caught 25 of 30 mutants against
 26. Setup and hold in every mode at the slow, typical and fast corners, the
 slew, load and fanout limits, clock and port-register skew, the constraints
 and exceptions, DRC, LVS, antenna, routing, static IR drop, power,
 equivalence with the RTL, gate-level simulation, coverage and the bench
-passed. The worst setup slack over every mode and corner is +0.226 ns and the
-worst hold slack +0.025 ns, at the fast corner.
+passed. The worst setup slack over every mode and corner was +0.226 ns and
+the worst hold slack +0.025 ns, at the fast corner.
 
 Sign-off leaves the following unchecked, and the integration should allow
 for it.

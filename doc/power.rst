@@ -11,9 +11,10 @@ Rauma-SRC Power, IR Drop and Clock Figures
 1  Layout and Method
 ====================
 
-Every figure below belongs to the routed layout of run ``clock split`` (RTL
-of commit ``95e438a``, flow and ECO of commit ``dac3e18``): the final DEF,
-netlist and parasitics of the ECO stage, core 3725.28 um wide.
+Every figure below belongs to the routed layout of run ``release`` (RTL of
+commit ``95e438a``, flow and ECO of commit ``1057294``): the final DEF,
+netlist and parasitics of the ECO stage, core 3725.28 um wide. The figures
+that belong to another run name it.
 
 Switching activity comes from the top-level testbench, run on the routed
 netlist with the kit's cell and SRAM models and without timing. The RTL runs
@@ -59,8 +60,8 @@ Workload      Cells (mW)  Clock group   SRAM (mW)   Total (mW)  Cells / full    
                           (mW)                                  load
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
 Full load     78.3        19.1          58.0        136.3       100 %            --      --
-Partial load  15.8        8.1           3.8         19.6        20.2 %           25 %    pass
-Idle          10.8        7.2           0.01        10.8        13.7 %           15 %    pass
+Partial load  15.9        8.2           3.8         19.7        20.3 %           25 %    pass
+Idle          10.9        7.3           0.01        10.9        13.9 %           15 %    pass
 ============  ==========  ============  ==========  ==========  ===============  ======  ======
 
 At full load the SRAM power divides into 28.2 mW for the eight sample caches,
@@ -77,11 +78,11 @@ pipeline stages, fetch stages, core port, memory BIST and enable monitor now
 sit behind gates enabled by their valids (Rauma-SRC Specification, section
 10.3), which leaves 370 core flops on the free clock in the synthesized
 netlist (``make gating``). At idle the clock group, which is mostly the tree
-up to the 605 clock gates, takes 7.2 mW of the 10.8 mW (run ``clock
-split``). On the layout of run ``clock gating`` it took 7.9 mW of 11.5 mW,
-and sequential cells 2.9 mW.
+up to the 605 clock gates, takes 7.3 mW of the 10.9 mW (run ``release``).
+On the layout of run ``clock gating`` it took 7.9 mW of 11.5 mW, and
+sequential cells 2.9 mW.
 
-The idle figure passes with 1.3 points to spare. The simulation has no
+The idle figure passes with 1.1 points to spare. The simulation has no
 delays, so glitch power is not counted in any workload (section 7).
 
 3  SRAM Enable Duty
@@ -135,49 +136,54 @@ by 1.25. The results are given below.
 ================  ====  ==========  ============  ==========  =========  ==================  ======  ======
 Case              Rail  Power (mW)  Average (mV)  Worst (mV)  Worst (%)  Worst node (um)     Limit   Result
 ================  ====  ==========  ============  ==========  =========  ==================  ======  ======
-Full load         VDD   136.0       4.62          6.67        0.56       (2593.0, 808.9)     1.6 %   pass
-Full load         VSS   136.0       4.42          6.36        0.53       (2444.2, 1961.8)    1.6 %   pass
-1.25 x full load  VDD   168.0       5.68          8.25        0.69       (2527.7, 483.8)     2 %     pass
-1.25 x full load  VSS   168.0       5.43          7.86        0.66       (2444.2, 1961.8)    2 %     pass
-Partial load      VDD   19.5        0.71          1.48        0.12       (51.8, 869.4)       1.6 %   pass
-Partial load      VSS   19.5        0.75          1.54        0.13       (194.4, 2400.3)     1.6 %   pass
-Idle              VDD   10.7        0.44          1.11        0.09       (51.8, 869.4)       1.6 %   pass
-Idle              VSS   10.7        0.44          1.06        0.09       (194.4, 2400.3)     1.6 %   pass
+Full load         VDD   136.0       4.63          6.66        0.56       (2538.2, 468.7)     1.6 %   pass
+Full load         VSS   136.0       4.42          6.33        0.53       (2519.5, 2113.0)    1.6 %   pass
+1.25 x full load  VDD   168.0       5.68          8.26        0.69       (2538.2, 468.7)     2 %     pass
+1.25 x full load  VSS   168.0       5.43          7.84        0.65       (2519.5, 2113.0)    2 %     pass
+Partial load      VDD   19.7        0.71          1.49        0.12       (48.0, 952.6)       1.6 %   pass
+Partial load      VSS   19.7        0.75          1.53        0.13       (91.9, 2468.3)      1.6 %   pass
+Idle              VDD   10.9        0.45          1.13        0.09       (48.0, 952.6)       1.6 %   pass
+Idle              VSS   10.9        0.44          1.05        0.09       (91.9, 2468.3)      1.6 %   pass
 ================  ====  ==========  ============  ==========  =========  ==================  ======  ======
 
 The worst drops at full load lie below the mesh estimate of the Rauma-SRC
-Specification (section 10.2, 7.2 mV). Both worst nodes lie in the lane
-streets between the middle and east taps, on the Metal1 rails: the VDD node
-in the south street and the VSS node in the north one.
+Specification (section 10.2, 7.2 mV). Both worst nodes lie in the third
+lane column between the middle and east taps, on the Metal1 rails. The VDD
+node is near the south edge of the bottom street and the VSS node near the
+north edge of the top street.
 
 The scaled case draws 168.0 mW, 1.235 times full-load power rather than 1.25
-times, because the clock network does not take the raised rate in full: in
-OpenSTA's report of the scaled activity its clock group rises 1.16 times and
-the flops 1.23 times, against 1.25 times for the combinational logic. Each
-drop is 1.24 times its full-load value. At exactly 1.25 times full-load
-power the VDD drop would be about 8.35 mV (0.70 %), against the limit of
-24 mV. The VSS worst node stays where it is, and the VDD node moves to
-another node of the south street. At partial load and idle the lanes draw
-little, and the worst nodes move to the west edge of the core, about 590 um
-west of the nearest taps.
+times, because the clock network does not take the raised rate in full. On
+run ``clock split``, OpenSTA's report of the scaled activity showed the clock
+group rising 1.16 times and the flops 1.23 times, against 1.25 times for the
+combinational logic. Each drop is 1.24 times its full-load value. At exactly
+1.25 times full-load power the VDD drop would be about 8.36 mV (0.70 %),
+against the limit of 24 mV. The worst nodes of the scaled case are those of
+full load. At partial load and idle the lanes draw little, and the worst nodes
+move to the west edge of the core, 550 um to 595 um west of the nearest
+taps.
 
 4.1  Comparison with Sign-off
 -----------------------------
 
-Sign-off's own static analysis of the same layout reads 3.23 mV (0.27 %) on
-VDD and 3.06 mV on VSS, at the same worst nodes (record of the whole sign-off
-runs). Both analyses solve the same routed grid with the same sheet and via
-resistances and no package or bump resistance, fed at the same six points of
-each rail (sign-off's sources are squares of 14 um on the bars, one of them
-5 um, and these are 20 um). They differ in the power that they are given.
+Sign-off's own static analysis has been read on run ``clock split`` only,
+and every sign-off figure in this section belongs to that run. It read
+3.23 mV (0.27 %) on VDD and 3.06 mV on VSS, at the worst nodes that this
+analysis found on that layout (record of the whole sign-off runs). Both
+analyses solve the same routed grid with the same sheet and via resistances
+and no package or bump resistance, fed at the same six points of each rail
+(sign-off's sources are squares of 14 um on the bars, one of them 5 um, and
+these are 20 um). They differ in the power that they are given.
 Sign-off's analysis takes 65.6 mW (58.3 mW for the cells and 7.3 mW for the
 macros in its power table) from its own power analysis, whose activity comes
 from its own simulation of the bench's ``+test=workload`` over the whole run
 of 667.3 us, with the macros' power as OpenSTA weighs it from their Liberty
-(section 1). This analysis takes 136.0 mW, the cell power of the last eight
-sample periods of that workload and the counted SRAM power. The drop per
-milliwatt is the same in both, 0.049 mV on VDD and 0.047 mV on VSS, so the
-difference in power accounts for the whole difference in drop.
+(section 1). This analysis took 136.0 mW on that run, the cell power of the
+last eight sample periods of that workload and the counted SRAM power, and
+read 6.67 mV on VDD and 6.36 mV on VSS. The drop per milliwatt was the same
+in both, 0.049 mV on VDD and 0.047 mV on VSS, so the difference in power
+accounts for the whole difference in drop. On run ``release`` this analysis
+gives the same ratios, 6.66 mV and 6.33 mV from 136.0 mW.
 
 4.2  Rail Currents
 ------------------
@@ -190,11 +196,11 @@ Case                          Power (mW)  Current (mA)
 ============================  ==========  =============
 Full load                     136.0       113.3
 1.25 times full load          168.0       140.0
-Partial load                  19.5        16.3
-Idle                          10.7        8.9
+Partial load                  19.7        16.4
+Idle                          10.9        9.1
 ============================  ==========  =============
 
-For the chip's grid, the block of run ``clock split`` draws 113 mA per rail
+For the chip's grid, the block of run ``release`` draws 113 mA per rail
 at full load, at 1.20 V and the typical corner, and 142 mA at 1.25 times
 full-load power, the case of its IR limit (the scaled case above, at 1.235
 times, drew 140 mA). Each rail is fed at six taps on its TopMetal1 bars, at
@@ -222,13 +228,13 @@ Figure                                      Value
 ==========================================  ==================
 Core area                                   9.238 mm2
 Macro area                                  2.958 mm2
-Standard-cell area                          3.075 mm2
-Cells over the free core area               49.0 %
-Cells over the core area                    33.3 %
-Cells and macros over the core area         65.3 %
+Standard-cell area                          3.084 mm2
+Cells over the free core area               49.1 %
+Cells over the core area                    33.4 %
+Cells and macros over the core area         65.4 %
 ==========================================  ==================
 
-The placed design of the same run held 63.5 %.
+The placed design of run ``clock split`` held 63.5 %.
 
 5.2  Insertion Delay
 --------------------
@@ -239,10 +245,10 @@ pins is given below.
 =========  =========  =========  =========  ==========  =========
 Clock      Sinks      Count      Min (ns)   Mean (ns)   Max (ns)
 =========  =========  =========  =========  ==========  =========
-clk_core   registers  29,110     2.277      2.396       2.687
-clk_core   SRAMs      18         2.073      2.128       2.211
-clk_ctrl   registers  277        0.661      0.668       0.676
-tck        registers  222        0.545      0.552       0.560
+clk_core   registers  29,110     2.826      3.008       3.277
+clk_core   SRAMs      18         2.648      2.697       2.780
+clk_ctrl   registers  277        0.797      0.807       0.818
+tck        registers  222        0.592      0.598       0.613
 =========  =========  =========  =========  ==========  =========
 
 5.3  Port-Register Skew
@@ -256,9 +262,9 @@ clock is given below.
 =========  ======  =========  =========  =========
 Clock      Count   Skew (ns)  Min (ns)   Max (ns)
 =========  ======  =========  =========  =========
-clk_core   376     0.235      2.277      2.512
-clk_ctrl   96      0.013      0.661      0.674
-tck        10      0.014      0.545      0.560
+clk_core   376     0.236      2.888      3.124
+clk_ctrl   96      0.017      0.797      0.814
+tck        10      0.021      0.592      0.613
 =========  ======  =========  =========  =========
 
 The core clock tree is built in two halves, north and south of the kernel
@@ -267,7 +273,8 @@ RTL``, with one tree over the whole core, two of its nets were routed round
 the wall's west end, the latest registers arrived at 4.07 ns and the skew
 over the port registers of ``clk_core`` was 0.941 ns; on the layout of run
 ``clock gating`` it was 0.315 ns. Sign-off measures its own port-register
-skew over 392 registers: 0.132 ns at the slow corner, against 0.5 ns.
+skew over 392 registers, and read 0.132 ns at the slow corner on run ``clock
+split``, against 0.5 ns.
 
 6  Checks
 =========
@@ -309,7 +316,7 @@ now, since both pass.
 The simulation has no delays, so glitch power in the logic is not counted.
 The bench runs TCK at 20 MHz in every workload, which a chip that holds TCK
 does not. Nets that stay unknown through the whole window carry no switching
-(601 nets in every run, most of them in the TAP, and 29,372 at partial load,
+(601 nets in every run, most of them in the TAP, and 29,695 at partial load,
 which adds the datapaths of lanes 2 to 7 that never run in that test). The SRAM power is the counted
 access energy and leakage, without the small energy of clock edges while a
 macro is disabled. The grid analysis solves the drawn grid with the LEF's via

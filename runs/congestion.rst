@@ -121,7 +121,7 @@ The flow keeps trial A's reductions, with the channels between kernel
 copies at no reduction on Metal2 and Metal4 (``flow/fastroute.tcl``).
 
 5  Run ``matched capacity``
-==========================
+===========================
 
 The flow of commit ``115f88a`` laid out the RTL of commit ``95e438a`` with
 these reductions, and nothing else changed from run ``clock split``. The

@@ -2,16 +2,16 @@ name,figure,value
 rauma_src,bench_lane_cycles,1536
 rauma_src,bench_latency_cycles,1698
 rauma_src,bench_partial_enable_permille,28
-rauma_src,cell_area_um2,3.07485e+06
+rauma_src,cell_area_um2,3.08358e+06
 rauma_src,core_area_um2,9.2375e+06
 rauma_src,die_area_um2,9.65296e+06
 rauma_src,excepted_endpoints,120238
 rauma_src,exceptions,16
-rauma_src,hold_slack_ns,0.025425
+rauma_src,hold_slack_ns,0.028746
 rauma_src,max_delays_ns,9.259
 rauma_src,period_ns,9.259
-rauma_src,power_mw,65.6659
-rauma_src,setup_slack_ns,0.22597
+rauma_src,power_mw,65.7916
+rauma_src,setup_slack_ns,0.245601
 rauma_src,synth_cells,119771
 rauma_src,timed_endpoints,275425
-rauma_src,wire_length_um,1.21427e+07
+rauma_src,wire_length_um,1.19677e+07

@@ -106,3 +106,39 @@ router's checker skips some LEF58_ENCLOSURE rules, the RTL comparison rests
 on 20,000 random cycles for 943 of 94,220 compare points, the reset input
 ``rst_n`` is a crossing listed with a reason and not verified, and glitch
 power is left out.
+
+Third whole run: release
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a clean clone of
+commit ``1057294`` with an empty ``build/``. It rebuilt the layout of run
+``release`` from synthesis through the ECO, ran the project's gate-level
+checks and ``make power``, and then the whole sign-off run. It took 110
+minutes of wall time (472 minutes of processor time) and ended::
+
+    SIGNOFF OPEN rauma_src (not signed off): 28 passed; open: mutants;
+    not applicable: frozen, rebuilt, levels, faults, record
+
+The project's own checks in the same call passed: scan shift, reset from X
+and memory BIST on the final netlist (``make gate``), and power, enable
+duty, IR drop and clock figures (``make power``). The full list of sign-off
+checks is in ``signoff/excerpts/whole_run_release.txt`` and the recorded
+figures in ``runs/signoff.csv``.
+
+==================================  ===========================================
+Figure                              Value
+==================================  ===========================================
+Setup slack, worst mode and corner  +0.246 ns (func, slow)
+Hold slack, worst mode and corner   +0.029 ns (func, fast)
+Port-register skew, clk_core        0.142 ns (slow), against 0.5 ns
+Static IR drop                      0.26 % (3.15 mV) at 65.8 mW
+Router and DRC violations           0, 0
+LVS                                 pass, the kit's SRAMs as black boxes
+Electrical limits                   28 of 28 items pass
+Lines, branches covered             98.9 %, 98.6 %
+Mutants caught, all modules         25 of 30 (26 needed); control draw passes
+==================================  ===========================================
+
+The one open item is the mutant draw, with the same five survivors
+(``runs/mutants.rst``, section 4); it stands in ``signoff/pending``. The
+run's notes are those of the second run.

@@ -167,3 +167,33 @@ The shift and mbist modes have no view. The comparison covers the worst
 slack of each port, not each arc's tables across slew and load, and the
 input slew is ideal on both sides. The views were not used in a chip-level
 timing run, and the GDS was copied from the ECO stage without being read back.
+
+5  Run ``release``
+==================
+
+``make views`` and ``make views-check`` were run again on the layout of run
+``release``, and both passed. The hand-off SDCs were regenerated for the new
+layout's reference registers. Every mode and corner gives the same worst
+setup and hold slack with the hand-off SDC as with the project's
+constraints, and no endpoint differs by more than 1.1 ps.
+
+The largest difference at each corner and arc kind, as the view's slack
+less flat slack, is given below.
+
+======  ============  =====  ===========  ==============
+Corner  Arc kind      Arcs   Largest      Port
+======  ============  =====  ===========  ==============
+slow    input setup   201    -0.0034 ns   s_axil_wdata[0]
+slow    input hold    201    -0.0339 ns   fill_tvalid
+slow    output max    300    -0.0089 ns   scan_out[9]
+slow    input bound   3      +2.8256 ns   rst_n
+typ     input hold    201    -0.0204 ns   fill_tvalid
+typ     input bound   3      +1.8517 ns   rst_n
+fast    input hold    201    -0.0146 ns   fill_tvalid
+fast    input bound   3      +1.2864 ns   rst_n
+======  ============  =====  ===========  ==============
+
+Eleven arcs are off by more than 20 ps: the hold of ``fill_tvalid`` at the
+slow and typical corners (pessimistic, cause not traced) and the bounds of
+the three reset inputs at each corner, optimistic by the same share of the
+clock's insertion delay as before, which has grown on this layout.

@@ -142,3 +142,15 @@ Mutants caught, all modules         25 of 30 (26 needed); control draw passes
 The one open item is the mutant draw, with the same five survivors
 (``runs/mutants.rst``, section 4); it stands in ``signoff/pending``. The
 run's notes are those of the second run.
+
+CI of the release commit
+------------------------
+
+``.ci/run`` ran on a clean clone of commit ``82557e2``, the commit tagged
+``rauma-src-1.0``, with an empty HOME. It took 29 minutes 47 seconds and
+ended ``21 passed, 0 failed``: the sign-off subset (lock, design, bench,
+coverage and mutants, OPEN on the listed mutant draw), the flow at full size
+through routing, GDS and the ECO, the clock gating check, ``signoff run
+--early``, the floorplan check, equivalence, the gate-level checks and the
+routed gate, each with its bad input rejected. The error lines in its log
+come from the bad inputs, which must fail.

@@ -199,7 +199,8 @@ Cause                                     Addresses
 ========================================  ===========================================
 ``s_axil_wstrb`` not 4'hF                 any write
 Unmapped address                          any
-Write to a read-only register             ID, STATUS, KSEG_RDLO, KSEG_RDHI, core RO
+Write to a read-only register             ID, REVISION, STATUS, KSEG_RDLO, KSEG_RDHI,
+                                          core RO
 Read of a write-only register             KSEG_WRITE, KSEG_READ
 Core in reset (STATUS.CORE_RESET)         every core address, answered at once, and a
                                           core access in flight when the reset came
@@ -214,7 +215,7 @@ Track moving, commit pending, lane busy   KSEG_WRITE, KSEG_READ
 The address map is given below. Access types are RO (read only), RW, RW1C
 (write 1 to clear) and WO (write only). Local registers are reset by
 ``ctrl_rst_n`` and core registers by ``rst_n``. Every register resets to 0
-except ID.
+except ID and REVISION.
 
 ==================  ====================  ====  =====  ===============================================
 Address             Register              Type  Where  Content
@@ -232,6 +233,7 @@ Address             Register              Type  Where  Content
 0x0024              KSEG_READ             WO    core   any write reads the segment from lane 0
 0x0028              KSEG_RDLO             RO    local  segment bits [31:0] of the last KSEG_READ
 0x002C              KSEG_RDHI             RO    local  segment bits [63:32] of the last KSEG_READ
+0x0030              REVISION              RO    local  0x00000101, release 1.1
 0x0040              MUTED_LO              RO    core   bit t: track t muted in the last frame
 0x0044              MUTED_HI              RO    core   bit t: track 32+t muted in the last frame
 0x0048              CUED_LO               RO    core   bit t: track t cued
@@ -239,6 +241,7 @@ Address             Register              Type  Where  Content
 0x0050              FRAME_COUNT           RO    core   frames started since the core reset
 0x0054              MEM_ENABLES           RO    core   macro enable cycles in the previous frame
 0x0058              MEM_HOST_ENABLES      RO    core   the part of MEM_ENABLES during host access
+0x005C              MUTED_FRAMES          RO    core   frames that ended with a muted track
 0x0060 + 4k         LANE_CYCLES[k]        RO    core   [15:0] lane k's tap time, k = 0 to 7
 0x1000 + 32t        TARGET[t]             RW    core   staged target, t = 0 to 63
 0x1004 + 32t        RAMP[t]               RW    core   staged ramp
@@ -267,7 +270,7 @@ STATUS      2    MOVING       the motion mask is not empty
 STATUS      3    COMMIT_BUSY  a commit is pending
 IRQ_STATUS  0    FRAME        the last beat of a frame was sent
 IRQ_STATUS  1    STROBE_ERR   a strobe came too early and was ignored
-IRQ_STATUS  2    MUTE         a frame ended with a muted track
+IRQ_STATUS  2    MUTE         a MUTED bit rose
 IRQ_STATUS  3    CUE          a cued bit rose
 TSTATUS     0    CUED         all eight slots of the track's window are valid
 TSTATUS     1    MUTED        the track was muted in the last frame
@@ -296,6 +299,17 @@ The other registers are defined as follows.
   KSEG_RDLO and KSEG_RDHI as they were.
 - MUTED_LO and MUTED_HI, and TSTATUS.MUTED, show the most recent frame whose
   last beat has been sent. They change at cycle 1,696 with the FRAME event.
+- IRQ_STATUS.MUTE is set when a frame ends with a track muted that was not
+  muted in the frame before, so a track that stays muted sets it once. The
+  first frame after a core reset counts every muted track as a rise. The
+  event comes with the FRAME event of that frame.
+- MUTED_FRAMES counts the frames since the core reset that ended with at
+  least one muted track. It changes at cycle 1,696 with MUTED_LO and
+  MUTED_HI and saturates at 2^32 - 1.
+- REVISION reads 0x00000101, major release 1 in bits [15:8] and minor release
+  1 in bits [7:0]. Release 1.0 has no register at 0x0030 and answers a read
+  there with SLVERR and 0, so software tells the two apart by that read. It
+  is local, so it is answered during a core reset and during BIST.
 - FRAME_COUNT counts accepted strobes at cycle 0 and wraps at 2^32.
 - MEM_ENABLES is the sum over the 18 macros of the core cycles in which the
   macro's functional enable was high, from one accepted strobe to the next.
@@ -473,3 +487,22 @@ m       Macro            Instance
 16      position RAM     ``u_sequencer.u_pos_ram.u_macro``
 17      motion RAM       ``u_sequencer.u_motion_ram.u_macro``
 ======  ===============  ===========================================
+
+8  Releases
+===========
+
+This document describes release 1.1. Release 1.1 differs from release 1.0
+only in the registers listed below. Ports, protocols and timing are the same.
+
+===============================  ===============================================  ==========================================
+Item                             Release 1.0                                      Release 1.1
+===============================  ===============================================  ==========================================
+IRQ_STATUS.MUTE                  set by every frame that ends with a muted track  set when a MUTED bit rises (section 4.3)
+MUTED_FRAMES, 0x005C             unmapped, SLVERR                                 frames ended with a muted track
+REVISION, 0x0030                 unmapped, SLVERR                                 0x00000101
+===============================  ===============================================  ==========================================
+
+With release 1.0 a track that stays muted sets MUTE in every frame, so an
+enabled ``irq`` is raised at the sample rate for as long as the track waits
+for its span. With release 1.1 it is raised once, and MUTED_FRAMES gives the
+length of the outage in frames.

@@ -856,3 +856,49 @@ core address answers SLVERR. The functional contents of all macros are lost,
 so a core reset and a kernel reload are required after a run. A core reset
 does not stop a run or clear its result, but a core reset during a run makes
 the run's verdict invalid.
+
+12  Releases
+============
+
+12.1  Release 1.1
+-----------------
+
+Release 1.1 changes how a muted track is reported to the host. Its function
+is otherwise that of release 1.0, and it is built as a functional ECO on the
+routed layout of release 1.0, whose cells, pins and outline it keeps (section
+12.2). The differences are listed below.
+
+====================  ==================================================  ====================================================
+Item                  Release 1.0                                         Release 1.1
+====================  ==================================================  ====================================================
+MUTE event            every frame that ends with a muted track            a frame that ends with a track muted that was not
+                                                                          muted in the frame before
+MUTED_FRAMES          not present                                         32-bit count of frames that ended with a muted
+                                                                          track, saturating
+REVISION              not present, its address answers SLVERR             0x00000101
+====================  ==================================================  ====================================================
+
+In release 1.0 a track that stays muted, such as a moving track whose locate
+waits for its new span or one whose fills stop coming, raises the MUTE event
+in every frame, so an enabled ``irq`` fires at 48 kHz for as long as the
+outage lasts. In release 1.1 the sequencer compares the muted tracks of the
+ending frame with those of the frame before, whose mask it already holds for
+MUTED_LO and MUTED_HI, and raises the event only for a rise. The mask is 0
+after a core reset, so the first frame counts every muted track as a rise.
+MUTED_FRAMES sits beside the mask in the sequencer, behind the same clock
+gate, and is read through the core port. REVISION is a constant of the
+register file. The registers are defined in the Rauma-SRC Interface, sections
+4.2 and 4.3.
+
+12.2  Implementation of release 1.1
+-----------------------------------
+
+The RTL of release 1.0 stays as released. Release 1.1 is a patch of that RTL
+and of its testbench, applied to a copy at build time. The patched RTL is
+synthesized, and the fan-in cones of the registers whose next state it
+changes, and of the new registers, are carried into the routed database of
+release 1.0. Gates that the change leaves without a load are removed. New
+cells are placed beside the cells that they drive, every cell of release 1.0
+stays where it is, and only the nets whose pins changed are routed again.
+The 32 flops of MUTED_FRAMES join the scan chain that passes nearest to them
+and take their clock from the leaf of the muted-mask gate's tree beside them.

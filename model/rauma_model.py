@@ -14,6 +14,8 @@ BLOCK_SAMPLES = 32
 SLOTS = 8
 RATIO_MAX = 1 << 19
 UNITY = 1 << 16
+COUNTER_MAX = (1 << 32) - 1
+REVISION = {(1, 0): None, (1, 1): 0x00000101}
 
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
@@ -320,3 +322,46 @@ class Sequencer:
                 state.ratio, state.position, state.valid = r_next, p_next, True
             results.append(result)
         return results
+
+
+# ----------------------------------------------------------------
+# Mute reporting
+# ----------------------------------------------------------------
+
+class MuteReport:
+    """MUTED mask, MUTE event and MUTED_FRAMES at the end of each frame.
+
+    Release 1.0 raises the event for every frame with a muted track, release
+    1.1 only for a track whose MUTED bit rises. Release 1.0 has no
+    MUTED_FRAMES register; the count is kept for both so that a test can
+    compare them.
+    """
+
+    def __init__(self, release=(1, 1)):
+        if release not in REVISION:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.reset()
+
+    def reset(self):
+        self.muted = 0
+        self.muted_frames = 0
+
+    def revision(self):
+        """REVISION register, or None where the address answers SLVERR."""
+        return REVISION[self.release]
+
+    def frame(self, results):
+        mask = 0
+        for result in results:
+            if result.muted:
+                mask |= 1 << result.track
+        if self.release >= (1, 1):
+            event = (mask & ~self.muted) != 0
+        else:
+            event = mask != 0
+        if mask and self.muted_frames < COUNTER_MAX:
+            self.muted_frames += 1
+        self.muted = mask
+        return event
+

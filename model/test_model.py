@@ -193,6 +193,40 @@ def test_sequencer():
     assert seq.frame()[16].output == 0
 
 
+# ----------------------------------------------------------------
+# Mute reporting
+# ----------------------------------------------------------------
+
+def muted_results(tracks):
+    results = [rm.FrameResult(t) for t in range(rm.TRACKS)]
+    for t in tracks:
+        results[t].muted = True
+    return results
+
+
+def test_mute_report():
+    frames = [{3}, {3}, {3}, set(), {3}, {3, 9}, {9}, set()]
+    events = {(1, 0): [True, True, True, False, True, True, True, False],
+              (1, 1): [True, False, False, False, True, True, False, False]}
+    for release, expected in events.items():
+        report = rm.MuteReport(release)
+        assert [report.frame(muted_results(tracks)) for tracks in frames] == expected
+        assert report.muted_frames == 6
+    report = rm.MuteReport((1, 1))
+    assert report.revision() == 0x00000101
+    assert rm.MuteReport((1, 0)).revision() is None
+
+    report.frame(muted_results({7}))
+    report.reset()
+    assert report.muted == 0 and report.muted_frames == 0
+    assert report.frame(muted_results({7}))
+
+    report.muted_frames = rm.COUNTER_MAX - 1
+    report.frame(muted_results({7}))
+    report.frame(muted_results({7}))
+    assert report.muted_frames == rm.COUNTER_MAX
+
+
 def main():
     tests = [(name, fn) for name, fn in sorted(globals().items())
              if name.startswith("test_") and callable(fn)]

@@ -396,3 +396,5 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(OUT_DIR) $(VIEW_DIR) $(STAMP_DIR) $(FLOW_WORK)
+
+include eco/eco.mk

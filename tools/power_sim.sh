@@ -4,7 +4,7 @@
 # Bench runs on the routed netlist with switching activity
 # ----------------------------------------------------------------
 
-# Usage: tools/power_sim.sh NETLIST OUT_DIR FRAMES TEST...
+# Usage: [DESIGN=FILE] tools/power_sim.sh NETLIST OUT_DIR FRAMES TEST...
 
 set -euo pipefail
 
@@ -38,9 +38,12 @@ models=("$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 for size in 1024x64 256x64 64x64; do
     models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
 done
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-test ${#rtl[@]} -gt 0 && test ${#bench[@]} -gt 0 || { echo "power_sim: design.json lists no files" >&2; exit 1; }
+# DESIGN names another design description, such as a release's patched copy.
+design=${DESIGN:-design.json}
+test -s "$design" || { echo "power_sim: no design description $design" >&2; exit 1; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+test ${#rtl[@]} -gt 0 && test ${#bench[@]} -gt 0 || { echo "power_sim: $design lists no files" >&2; exit 1; }
 
 common=(-DFUNCTIONAL --timescale 1ns/1ps -nospecify --seed 1 --threads "$threads"
         --top rauma_tb --top power_probe)

@@ -67,7 +67,7 @@ PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LEFS   = $(PLATFORM)/lef/sg13g2_stdcell.lef \
               $(foreach size,1024x64 256x64 64x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-.PHONY: eco-patch eco-function eco-layout eco-gds
+.PHONY: eco-patch eco-function eco-layout eco-gds eco-frozen
 
 $(ECO_RESULTS)/6_eco.v: $(ECO_RESULTS)/6_eco.odb ;
 
@@ -156,3 +156,60 @@ $(ECO_OUT)/final.gds: $(ECO_LAYOUT)/6_eco.odb flow/report.tcl
 eco-saturation: $(ECO_SRC)/applied
 	bash formal/saturation/saturation.sh $(ECO_SRC)/rtl $(ECO_BUILD)/saturation
 	bash formal/saturation/saturation.sh $(ECO_SRC)/rtl $(ECO_BUILD)/saturation-bad --bad
+
+# ---------------------------------------------------------------- checks of release 1.1
+
+ECO_NETLIST = $(ECO_LAYOUT)/6_eco.v
+ECO_STITCH  = $(ECO_LAYOUT)/function/eco_function.log
+
+.PHONY: eco-equiv eco-gate eco-gate-bad eco-power eco-power-figures eco-signoff
+
+# The layout's last netlist against the patched RTL, with scan held off
+eco-equiv: $(ECO_OUT)/final.gds
+	$(call prove_equal,$(ECO_NETLIST),$(ECO_BUILD)/equiv,$(ECO_RTL))
+
+# Scan shift, reset from X and memory BIST on the layout's last netlist. The
+# chain lengths are those that the patch traced after stitching the new
+# registers in.
+eco-gate: $(ECO_OUT)/final.gds
+	$(GATE) scan $(ECO_NETLIST) $(ECO_STITCH) --work $(ECO_BUILD)/gatesim/scan
+	$(GATE) reset $(ECO_NETLIST) --work $(ECO_BUILD)/gatesim/reset
+	$(GATE) mbist $(ECO_NETLIST) --work $(ECO_BUILD)/gatesim/mbist
+
+eco-gate-bad: $(ECO_OUT)/final.gds
+	$(GATE) scan $(ECO_NETLIST) $(ECO_STITCH) --bad swap --work $(ECO_BUILD)/gatesim/scan-swap
+	$(GATE) scan $(ECO_NETLIST) $(ECO_STITCH) --bad cut --work $(ECO_BUILD)/gatesim/scan-cut
+	$(GATE) scan $(ECO_NETLIST) $(ECO_STITCH) --bad bypass --work $(ECO_BUILD)/gatesim/scan-bypass
+	$(GATE) reset $(ECO_NETLIST) --bad noreset --work $(ECO_BUILD)/gatesim/reset-noreset
+	$(GATE) mbist $(ECO_NETLIST) --fault 5 --work $(ECO_BUILD)/gatesim/mbist-fault
+
+# Power, enable duty, IR drop and clock figures of the three workloads on
+# the layout of release 1.1, with the patched bench
+ECO_POWER_VARS = FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_LAYOUT)/6_eco.def FINAL_SPEF=$(ECO_LAYOUT)/6_eco.spef \
+                 POWER_DIR=$(ECO_BUILD)/power CONFIG=$(ECO_CONFIG)
+
+eco-power: $(ECO_OUT)/final.gds
+	DESIGN=$(ECO_DIR)/design.json $(MAKE) --no-print-directory power $(ECO_POWER_VARS)
+
+eco-power-figures: $(ECO_OUT)/final.gds
+	DESIGN=$(ECO_DIR)/design.json $(MAKE) --no-print-directory power-figures $(ECO_POWER_VARS)
+
+# The layout of release 1.1 from release 1.0's database, the project's own
+# checks, and the whole sign-off run of the 1.1 configuration
+eco-signoff: $(ECO_OUT)/final.gds
+	status=0; \
+	$(MAKE) --no-print-directory eco-saturation || status=1; \
+	$(MAKE) --no-print-directory eco-gate || status=1; \
+	$(MAKE) --no-print-directory eco-power || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------- frozen table
+
+# Generated from the two layouts and committed: the start is release 1.0's
+# routed DEF, and the exceptions are the removed gates and added registers.
+ECO_FROZEN = signoff/$(TOP)-$(ECO_RELEASE).frozen.toml
+
+eco-frozen: $(ECO_OUT)/final.gds
+	python3 scripts/eco_frozen.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
+	    --start-path $(OUT_DIR)/final.def --out $(ECO_FROZEN)

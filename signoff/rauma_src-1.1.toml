@@ -3,7 +3,7 @@
 # Sign-off configuration of release 1.1, a functional ECO
 # ----------------------------------------------------------------
 
-include = "signoff/rauma_src.limits.toml"
+include = ["signoff/rauma_src.limits.toml", "signoff/rauma_src-1.1.frozen.toml"]
 name    = "rauma_src-1.1"
 design  = "eco/1.1/design.json"
 
@@ -11,6 +11,34 @@ design  = "eco/1.1/design.json"
 synth = "build/eco/synth/rauma_src.v"
 def   = "build/eco/rauma_src/final.def"
 gds   = "build/eco/rauma_src/final.gds"
+
+# ---------------------------------------------------------------- ECO figures
+
+# Bounds on the ECO's own figures, set from the patch before the layout was
+# repaired and judged. The patch adds 32 registers and 614 gates and leaves
+# 488 gates without a load; the timing repair may add a few hundred buffers
+# and resize some drivers, and no start cell may move. Rerouted nets include
+# the neighbours that the router moves.
+[[goal]]
+figure = "cells_added"
+max    = 1200
+
+[[goal]]
+figure = "cells_removed"
+max    = 700
+
+[[goal]]
+figure = "cells_resized"
+max    = 400
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 12000
+
 # ---------------------------------------------------------------- modes
 
 [[mode]]

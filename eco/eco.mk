@@ -6,6 +6,8 @@
 # Release 1.0's RTL, bench and flow stay as they are. The change is a patch
 # of the RTL and of the bench, applied to a copy in the build folder, and the
 # layout is carried over from release 1.0's routed database by script.
+include tools/eco.mk
+
 ECO_RELEASE = 1.1
 ECO_DIR     = eco/$(ECO_RELEASE)
 ECO_BUILD   = $(BUILD)/eco
@@ -86,7 +88,8 @@ $(ECO_PATCH)/patch.tcl: $(STAMP_DIR)/eco_patch.sha
 # what they drive, every cell of release 1.0 held in place, dead gates
 # removed, the new registers stitched into the scan chains, and the changed
 # nets routed again.
-$(STAMP_DIR)/eco_function.sha: $(STAMP_DIR)/eco_patch.sha flow/eco_function.tcl flow/fastroute.tcl FORCE
+$(STAMP_DIR)/eco_function.sha: $(STAMP_DIR)/eco_patch.sha flow/eco_function.tcl flow/fastroute.tcl tools/eco.mk \
+                               constraints/func.sdc constraints/rauma_src.sdc FORCE
 	$(write_stamp)
 
 eco-function: $(ECO_LAYOUT)/function/6_function.odb
@@ -94,6 +97,7 @@ eco-function: $(ECO_LAYOUT)/function/6_function.odb
 $(ECO_LAYOUT)/function/6_function.odb: $(STAMP_DIR)/eco_function.sha | $(ECO_PATCH)/patch.tcl
 	@mkdir -p $(ECO_LAYOUT)/function
 	DB=$(ECO_RESULTS)/6_eco.odb PATCH=$(abspath $(ECO_PATCH))/patch.tcl OUT=$(ECO_LAYOUT)/function FLOW_DIR=$(CURDIR)/flow \
+	    ECO_REPAIR_ARGS="$(ECO_FUNCTION_REPAIR_ARGS)" \
 	    $(call route_script,flow/eco_function.tcl,$(ECO_LAYOUT)/function/eco_function.log) \
 	    || { tail -20 $(ECO_LAYOUT)/function/eco_function.log; exit 1; }
 	grep "^eco_function.tcl" $(ECO_LAYOUT)/function/eco_function.log
@@ -213,3 +217,5 @@ ECO_FROZEN = signoff/$(TOP)-$(ECO_RELEASE).frozen.toml
 eco-frozen: $(ECO_OUT)/final.gds
 	python3 scripts/eco_frozen.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
 	    --start-path $(OUT_DIR)/final.def --out $(ECO_FROZEN)
+
+include eco/views.mk

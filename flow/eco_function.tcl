@@ -3,7 +3,8 @@
 # Functional patch carried into a routed database
 # ----------------------------------------------------------------
 
-# Run by the router with DB, PATCH, OUT and FLOW_DIR set. PATCH is the
+# Run by the router with DB, PATCH, OUT and FLOW_DIR set, and optionally
+# ECO_REPAIR_ARGS for the repair of the new logic. PATCH is the
 # generated list of new nets, registers and gates, the inputs that take a
 # new cone, and for each pin either a new net or the routed nets that carry
 # its function already, of which the nearest is taken.
@@ -401,12 +402,76 @@ foreach chain [lsort -integer [array names chains]] {
     puts [format "eco_function.tcl: chain %2d %5d flops, ends at %s" $chain $flops $tail]
 }
 
-# ---------------------------------------------------------------- legal places
+# ---------------------------------------------------------------- timing of the new logic
+
+# The new gates come at the sizes that synthesis chose without wires, and
+# some routed nets now carry loads far from their drivers. They are sized
+# and buffered here, on placement estimates, before any wire is drawn.
+# Every cell of the release, and every net that the patch left alone, is
+# held, so that only the new logic and the nets that it reads change.
+set root [file normalize [file join $::env(FLOW_DIR) ..]]
+set ::clock_tree_built 1
+read_sdc $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 set new_names [dict create]
 foreach inst [concat $::new_registers $::new_cells] {
     dict set new_names [$inst getName] 1
 }
+set start_places [dict create]
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} continue
+    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set patched 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            set patched 1
+            break
+        }
+    }
+    if {!$patched} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco_function.tcl: [dict size $start_places] cells and [llength $held_nets] nets held for the repair"
+
+set before_repair [llength [$block getInsts]]
+set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : {}}]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_last_gasp -verbose {*}$extra
+puts "eco_function.tcl: the repair of the new logic added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} continue
+    $inst setDoNotTouch 0
+    lassign [dict get $start_places $name] place orient
+    if {[list [$inst getLocation] [$inst getOrient]] ne [list $place $orient]} {
+        $inst setOrient $orient
+        $inst setLocation {*}$place
+        incr restored
+    }
+}
+puts "eco_function.tcl: $restored cells of the release put back where they stood"
+foreach inst [$block getInsts] {
+    if {![dict exists $start_places [$inst getName]]} {
+        dict set new_names [$inst getName] 1
+    }
+}
+
+# ---------------------------------------------------------------- legal places
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
@@ -420,7 +485,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-foreach inst [concat $::new_registers $::new_cells] {
+foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }

@@ -14,7 +14,7 @@ import argparse
 import re
 import sys
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(?:.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp)|^sg13g2_tap|FILLER|TAP")
 REGISTER = re.compile(r"^sg13g2_s?df")
 
@@ -41,7 +41,8 @@ def components(path):
             if inside:
                 found = COMPONENT.match(line)
                 if found:
-                    cells[found.group(1).replace("\\", "")] = found.group(2)
+                    place = None if found.group(3) is None else (int(found.group(3)), int(found.group(4)), found.group(5))
+                    cells[found.group(1).replace("\\", "")] = (found.group(2), place)
     if len(cells) < 1000:
         fail(f"{path}: only {len(cells)} components read")
     return cells
@@ -61,9 +62,17 @@ def main():
 
     start = components(arguments.start)
     final = components(arguments.final)
-    removed = sorted(name for name, master in start.items()
+    removed = sorted(name for name, (master, place) in start.items()
                      if name not in final and not PHYSICAL.search(master) and not PHYSICAL.search(name))
-    added = sorted(name for name, master in final.items() if name not in start and REGISTER.match(master))
+    added = sorted(name for name, (master, place) in final.items() if name not in start and REGISTER.match(master))
+    moved = []
+    farthest = 0
+    for name, (master, place) in start.items():
+        if name in final and final[name][1] != place and not PHYSICAL.search(master) and not PHYSICAL.search(name):
+            moved.append(name)
+            (x0, y0, _), (x1, y1, _) = place, final[name][1]
+            farthest = max(farthest, abs(x1 - x0) + abs(y1 - y0))
+    moved.sort()
 
     with open(arguments.out, "w") as handle:
         handle.write(f"""# ----------------------------------------------------------------
@@ -77,12 +86,13 @@ def main():
 [frozen]
 start  = "{arguments.start_path}"
 keep   = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "{len(removed)} start cells are removed because the patch left them without a load, and {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; every other start cell keeps its place"
+reason = "{len(removed)} start cells are removed because the patch left them without a load; {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; {len(moved)} start cells are moved, by at most {farthest / 1000:.2f} um, where the timing repair of the patched layout made room for its buffers and larger drivers; every other start cell keeps its place"
 except = [
-{quoted(removed + added)}
+{quoted(removed + added + moved)}
 ]
 """)
-    print(f"eco_frozen.py: {len(removed)} removed, {len(added)} registers added, {len(final) - len(start)} components more")
+    print(f"eco_frozen.py: {len(removed)} removed, {len(added)} registers added, {len(moved)} moved "
+          f"(at most {farthest / 1000:.2f} um), {len(final) - len(start)} components more")
 
 
 if __name__ == "__main__":

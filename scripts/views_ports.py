@@ -63,6 +63,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--mode", default="func", help="mode of the views and of their hand-off SDC")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--view-corner", action="append", default=[],
                         help="CORNER=VIEW: hold CORNER's flat timing to another corner's view")
@@ -80,15 +81,21 @@ def main():
     netlist = os.environ.get("NETLIST", "")
     if not netlist:
         fail("NETLIST must be set, with SPEF_<CORNER> for each corner")
-    sdc = views / "rauma_src_func.sdc"
+    sdc = views / f"rauma_src_{args.mode}.sdc"
     lef = views / "rauma_src.lef"
-    for path in [sdc, lef] + [views / f"rauma_src_{chosen.get(corner, corner)}.lib" for corner in corners]:
+
+    # The func views keep the names of the first hand-off, without the mode.
+    def liberty_of(corner):
+        stem = "rauma_src" if args.mode == "func" else f"rauma_src_{args.mode}"
+        return views / f"{stem}_{chosen.get(corner, corner)}.lib"
+
+    for path in [sdc, lef] + [liberty_of(corner) for corner in corners]:
         if not path.is_file():
             fail(f"missing view {path}")
 
     jobs = []
     for corner in corners:
-        liberty = views / f"rauma_src_{chosen.get(corner, corner)}.lib"
+        liberty = liberty_of(corner)
         common = {"CORNERS": corner, "SDC": str(sdc.resolve()), "NETLIST": netlist}
         jobs.append((["openroad", "-exit", "-no_splash", "-threads", "1", str(ROOT / "scripts/views_readback.tcl")],
                      {"LEF": str(lef.resolve()), "LIBERTY": str(liberty.resolve()), "OUT": str(work / f"readback_{corner}.txt")},
@@ -151,7 +158,8 @@ def main():
                 if abs(value) > args.limit and direction != "bound":
                     failed.append(f"{corner}: {kind} of {name} off by {value:+.4f} ns")
 
-    text = [f"views             {views}",
+    named = f"{views} ({args.mode} mode)" if args.mode != "func" else str(views)
+    text = [f"views             {named}",
             f"view per corner   {', '.join(f'{corner}: {chosen.get(corner, corner)}' for corner in corners)}",
             "difference        view's slack less flat slack, at each port (+: the view is optimistic)",
             "",

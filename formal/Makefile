@@ -41,13 +41,14 @@ $(BUILD)/%.log: $(BUILD)/%
 	mv $@.run $@; echo "$*: passed"
 
 # Mutant proofs, one thread each. Every proof and planted mutant must end
-# as expected, or the target fails. mutants-open holds the lane gate proof,
-# which has not ended within LIMIT and fails until it does.
+# as expected, or the target fails. mutants-open holds the sequencer part
+# of the staged target proof, which has not ended within LIMIT and fails
+# until it does.
 mutants:
 	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
 
 mutants-open:
-	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=2400 ./mutants/proofs.sh open
+	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh open
 
 clean:
 	rm -rf $(BUILD)

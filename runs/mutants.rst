@@ -100,7 +100,7 @@ and does not fail the run on it, so that the run and the mutant check keep
 their other checks. The miss stays until the RTL is changed.
 
 4  Tests and proofs for the survivors
-====================================
+=====================================
 
 The five survivors of section 2 were taken up again on the RTL of commit
 ``95e438a`` without a change of the RTL or the draw. Each was either to be
@@ -178,8 +178,7 @@ with signal correspondence first (``scorr`` and ``&scorr``, which took the
 undecided at 2,300 s, in frame 23. The proof must relate registers of
 the accumulator and the serial gain, which the extra edges change while the
 lane is idle and which are reloaded before they are used, and it did not
-find that relation. The attempt stays in as ``make -C formal mutants-open``,
-which fails until the proof ends.
+find that relation. The attempt was replaced by the proof of section 5.
 
 Number 3 was not proven. By the reading of section 4.1 its effect reaches
 the sequencer's pipeline in invalid bubbles, so a proof must take in the
@@ -219,3 +218,122 @@ The item therefore stays open in ``signoff/pending`` as a miss of one
 mutant. Catching or settling number 3 or 29 needs a larger proof or a
 change of the RTL (for example, a staging register whose clock cannot be
 inverted without a functional effect), which is left to the design.
+
+5  Fifth attempt: stated invariants
+===================================
+
+Survivors 3 and 29 were taken up again on the RTL of commit ``0a5846c``,
+with no change of the RTL, the draw or the bench. Instead of asking a model
+checker to find the relation between the original and the mutant, the
+relation was written down and proven by induction with
+``formal/mutants/invariants.sh`` (Formal models datasheet, sections 6.2 to
+6.5). Every register of the two copies is claimed equal in every cycle,
+except named registers that are claimed equal only while they are read.
+Invariants of each copy on its own close the states that the induction
+would otherwise start from. The proof is a bounded check of 8 steps from
+reset and the induction step of ABC's k-induction (``ind -F 4``).
+
+5.1  Lane gate (number 29)
+--------------------------
+
+The lane proof compares the stage B to G data of the MAC only while the
+stage is valid, the accumulator while ``acc_done_q`` is 1, the serial gain
+while ``mbusy_q`` or ``mdone_q`` is 1, and the sample macro's write data
+while it is enabled. Each copy satisfies four groups of invariants: the
+taps of a track run one stage apart, the work in flight is bounded by the
+front's descriptor count, every pulse of the tail ends before the gate
+closes, and the collars stay idle in functional mode. The proof assumes
+that a descriptor never finds 8 outstanding, which the sequencer and the
+frame timing guarantee (Rauma-SRC Specification, section 5.2).
+
+Three counterexamples showed missing invariants, and each was closed in
+turn: the gate latches start at free values and cannot be
+compared, ``bist_fail`` of a collar can be 1 in an unreachable functional
+state, and a first tap must read a new sample word. None showed a
+difference reachable from reset. The proof then ended.
+
+The k-induction of ``sby`` with yices (depth 3) did not end in 25 minutes,
+nor in 20 minutes once the products of stages C to E were given as equal
+for equal operands, and ``abc pdr`` on that model was stopped at 1,200 s.
+ABC's ``ind`` on the same AIG proved the induction step in 178 s. The
+proof was seen to fail on the gate held closed at step 7, and ``prove.sh``
+shows that the outputs of that planted mutant differ.
+
+5.2  Staged target (number 3)
+-----------------------------
+
+The proof is split at the sequencer's outputs. The lane front and the
+fetch predictor were proven to ignore the descriptor and window payloads
+while their valid flags are 0, each on its own and each seen to fail on a
+receiver that uses the payload. The sequencer proof, which is to show that
+the mutant changes only those payloads and only while the flag is 0, was
+not finished. Its bounded check passes, and it fails as expected on the
+target gate held open, but its induction step did not end. The attempts
+on the same AIG of 22,094 latches and about 296,000 AND gates are listed
+below.
+
+======================================  ============================================
+Run                                     Outcome
+======================================  ============================================
+ABC ``ind -F 4``                        stopped undecided at the limit, 1,200 s
+ABC ``dc2`` then ``ind -F 4``           stopped in frame 1 after 28 minutes
+``sby`` k-induction, yices, depth 3     stopped without a verdict after 25 minutes
+ABC ``pdr``                             frame 4 at 1,646 s, stopped at 1,800 s
+======================================  ============================================
+
+The counterexamples of the sequencer proof showed four gaps, which were
+closed before these runs. The scale table is a case statement that Yosys reads as a ROM,
+whose contents were free state in the induction until it was mapped to
+logic. A frame counter beyond cycle 1,695 let the sweep run without
+``sweep_busy``, so the frame bound was added. A cycle that writes the
+target of track 41 needs the mutant to hold the written data from the
+falling edge on, and the reset to be released on a clock edge through the
+core reset synchronizer, with ``host_valid`` low while it is asserted.
+
+A speculatively reduced model, in which the compared registers of the
+mutant copy are read from the original copy (``equiv_make``,
+``equiv_miter``), was built to make the induction smaller. Its bounded
+check failed at step 0 because the abstract macros' start values were not
+carried over, and it was not taken further. The sequencer proof stays in
+``make -C formal mutants-open``, which fails until it ends. The proof
+covers functional mode only. In test mode every gate is open, and the
+mutant's target loads ``host_wdata`` at every falling edge, which was
+neither proven nor tested.
+
+5.3  Results
+------------
+
+The runs of ``make -C formal mutants`` (four threads) and
+``make -C formal mutants-open`` (two threads) are given below, as measured
+on this attempt. The proofs of numbers 1, 2 and 16 ran in the same target
+and still pass.
+
+===============================  ===========================  ==========
+Run                              Result                       Time
+===============================  ===========================  ==========
+lane_gate_stated                 proven                       238 s
+lane_gate_stated_closed          fails at step 7, as planted  50 s
+front_descriptor_stated          proven                       4 s
+front_descriptor_open            fails at step 5, as planted  4 s
+fetch_window_stated              proven                       255 s
+fetch_window_locate              fails at step 5, as planted  34 s
+sequencer_target_stated          undecided at the limit       1,200 s
+sequencer_target_open            fails at step 8, as planted  71 s
+``make -C formal mutants``       13 of 13 as expected         7 min 40 s
+``make -C formal mutants-open``  1 of 2 failed                20 min
+===============================  ===========================  ==========
+
+The figures before and after this attempt are given here.
+
+=====================================  ==============  ==============
+Item                                   Section 4       This attempt
+=====================================  ==============  ==============
+Caught by the bench, all modules       25 of 30        25 of 30
+Proven to change no output             3 (1, 2, 16)    4 (1, 2, 16, 29)
+Neither caught nor proven              2 (3, 29)       1 (3)
+=====================================  ==============  ==============
+
+The sign-off draw was not run again, and its figure of 25 caught stays, so
+the item stays open in ``signoff/pending``. Number 29 counts among the
+proven survivors, and number 3 is one proof short: the sequencer part of
+section 5.2.

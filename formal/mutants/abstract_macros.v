@@ -7,8 +7,10 @@
 // script drives with the same free input in both copies. The last access
 // and a toggle per access are kept in signature, which the script
 // compares, so both copies must make the same accesses in the same steps.
+// With READ_DATA = 0 the data pins count only on a write.
 module abstract_macro #(
-    parameter ADDR = 10
+    parameter ADDR      = 10,
+    parameter READ_DATA = 1
 ) (
     input             A_CLK,
     input             A_MEN,
@@ -47,7 +49,7 @@ module abstract_macro #(
         if (enable) begin
             dout   <= read_value;
             toggle <= ~toggle;
-            last   <= {write, read, address, data & mask, mask};
+            last   <= {write, read, address, (write || READ_DATA) ? data & mask : 64'd0, mask};
         end
 
     assign A_DOUT = dout;
@@ -80,6 +82,22 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     input [63:0] A_BIST_BM
 );
     abstract_macro #(.ADDR(8)) u_model (
+        .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR),
+        .A_DIN(A_DIN), .A_BM(A_BM), .A_DOUT(A_DOUT), .A_BIST_CLK(A_BIST_CLK),
+        .A_BIST_EN(A_BIST_EN), .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN),
+        .A_BIST_REN(A_BIST_REN), .A_BIST_ADDR(A_BIST_ADDR), .A_BIST_DIN(A_BIST_DIN),
+        .A_BIST_BM(A_BIST_BM)
+    );
+endmodule
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+    input A_CLK, input A_MEN, input A_WEN, input A_REN, input [5:0] A_ADDR,
+    input [63:0] A_DIN, input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM,
+    input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN, input A_BIST_WEN,
+    input A_BIST_REN, input [5:0] A_BIST_ADDR, input [63:0] A_BIST_DIN,
+    input [63:0] A_BIST_BM
+);
+    abstract_macro #(.ADDR(6), .READ_DATA(0)) u_model (
         .A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN), .A_REN(A_REN), .A_ADDR(A_ADDR),
         .A_DIN(A_DIN), .A_BM(A_BM), .A_DOUT(A_DOUT), .A_BIST_CLK(A_BIST_CLK),
         .A_BIST_EN(A_BIST_EN), .A_BIST_MEN(A_BIST_MEN), .A_BIST_WEN(A_BIST_WEN),

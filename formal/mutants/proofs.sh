@@ -9,8 +9,9 @@
 # Each survivor of the mutant draw is proven to change no output, and a
 # planted mutant at the same place that does change one must be found by
 # the same proof. Any other verdict, a time-out or an error fails. The
-# held set is the proofs that stand. The open set is the lane gate proof,
-# which has not ended within its time limit.
+# held set is the proofs that stand. The open set is the sequencer part of
+# the staged target proof, whose induction step has not ended within its
+# time limit.
 
 set -u
 set_name=${1:-held}
@@ -37,6 +38,16 @@ first_stage='s/\n\s+first_stage  <= .0;//; s/\n\s+first_stage  <= d;//; s/(\n\s+
 gate_open='s/\.enable      \(gate_enable\)/.enable      (1'\''b1)/'
 gate_closed='s/\.enable      \(gate_enable\)/.enable      (1'\''b0)/'
 
+# 3: target gate of track 41 on the inverted clock (planted: gate held open)
+target_clock='s/(u_target_gate \(\n\s+\.clk\s+\()clk\)/$1(t == 41) ? ~clk : clk)/'
+target_open='s/(u_target_gate \(\n\s+\.clk\s+\(clk\),\n\s+\.enable\s+\()(select & write_target)\)/$1(t == 41) | ($2))/'
+
+# 3, receivers: descriptor and window payloads ignored while not valid
+# (planted: the descriptor register loads every cycle, a locate takes the
+# window position)
+desc_open='s/\.enable      \(desc_valid\)/.enable      (1'\''b1)/'
+query_window='s/assign query_current = win_valid \? win_pos_int\[31:5\] : locate_pos_int\[31:5\];/assign query_current = win_pos_int[31:5];/'
+
 # ---------------------------------------------------------------- runs
 
 run() {
@@ -54,15 +65,22 @@ start() {
 }
 
 if [ "$set_name" = open ]; then
-    start ./prove.sh lane_gate_open      lane_wrapper       387 338 rauma_lane.sv       "$gate_open"    pass lane_connect.ys
-    start ./prove.sh lane_gate_closed    lane_wrapper       387 338 rauma_lane.sv       "$gate_closed"  fail lane_connect.ys
+    start ./invariants.sh sequencer_target_stated sequencer_relation 271 settled rauma_seq_staging.sv "$target_clock" pass sequencer_connect.ys
+    start ./invariants.sh sequencer_target_open   sequencer_relation 271 settled rauma_seq_staging.sv "$target_open"  fail sequencer_connect.ys
 else
-    start ./prove.sh front_write_valid   lane_front_wrapper 818 464 rauma_lane_front.sv "$write_valid"  pass
-    start ./equiv.sh fetch_span_mask     rauma_fetch                rauma_fetch.sv      "$span_1"       pass
-    start ./equiv.sh fetch_span_mask_bad rauma_fetch                rauma_fetch.sv      "$span_0"       fail
-    start ./prove.sh sync_second_stage   core_port_wrapper  654 229 rauma_sync.sv       "$second_stage" pass
-    start ./prove.sh front_pending       lane_front_wrapper 818 464 rauma_lane_front.sv "$pending"      fail
-    start ./prove.sh sync_first_stage    core_port_wrapper  654 229 rauma_sync.sv       "$first_stage"  fail
+    start ./prove.sh      front_write_valid       lane_front_wrapper 818 464 rauma_lane_front.sv "$write_valid"  pass
+    start ./invariants.sh lane_gate_stated        lane_relation      387 free             rauma_lane.sv        "$gate_open"    pass lane_connect.ys
+    start ./invariants.sh fetch_window_stated     fetch_relation     502 equal_start      rauma_fetch.sv       ""              pass
+    start ./equiv.sh      fetch_span_mask         rauma_fetch                rauma_fetch.sv      "$span_1"       pass
+    start ./equiv.sh      fetch_span_mask_bad     rauma_fetch                rauma_fetch.sv      "$span_0"       fail
+    start ./prove.sh      sync_second_stage       core_port_wrapper  654 229 rauma_sync.sv       "$second_stage" pass
+    start ./prove.sh      front_pending           lane_front_wrapper 818 464 rauma_lane_front.sv "$pending"      fail
+    start ./prove.sh      sync_first_stage        core_port_wrapper  654 229 rauma_sync.sv       "$first_stage"  fail
+    start ./prove.sh      lane_gate_closed        lane_wrapper       387 338 rauma_lane.sv       "$gate_closed"  fail lane_connect.ys
+    start ./invariants.sh lane_gate_stated_closed lane_relation      387 free             rauma_lane.sv        "$gate_closed"  fail lane_connect.ys
+    start ./invariants.sh front_descriptor_stated front_relation     328 settled          rauma_lane_front.sv  ""              pass
+    start ./invariants.sh front_descriptor_open   front_relation     328 "settled both"   rauma_lane_front.sv  "$desc_open"    fail
+    start ./invariants.sh fetch_window_locate     fetch_relation     502 "equal_start both" rauma_fetch.sv     "$query_window" fail
 fi
 wait
 

@@ -246,6 +246,7 @@ proc net_middle {net} {
 }
 
 set taken 0
+set joins [dict create]
 foreach entry $::pending {
     lassign $entry iterm candidates
     lassign [location [$iterm getInst]] x y
@@ -264,11 +265,50 @@ foreach entry $::pending {
     if {$best eq ""} {
         error "eco_function.tcl: no routed net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect $best
-    touch $best
+    dict lappend joins [plain [$best getName]] $iterm
     incr taken
 }
 puts "eco_function.tcl: $taken pins joined to routed nets"
+
+# A routed net whose new loads lie far from its driver gets a buffer beside
+# the driver, which drives the new loads. The release's cell then drives
+# only a short stub more, and the buffer is new logic that the repair below
+# may size and split. Clock pins join their leaf net directly.
+set isolated 0
+dict for {name iterms} $joins {
+    set net [find_net $name]
+    touch $net
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    set far {}
+    foreach iterm $iterms {
+        set near 1
+        if {$driver ne "" && [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} {
+            lassign [location $driver] dx dy
+            lassign [location [$iterm getInst]] lx ly
+            set near [expr {abs($lx - $dx) + abs($ly - $dy) <= 50 * $units}]
+        }
+        if {$near} {
+            $iterm connect $net
+        } else {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+    incr isolated
+    set buffer [new_inst eco11_isolation_$isolated sg13g2_buf_2]
+    lappend ::new_cells $buffer
+    set_place $buffer [location $driver]
+    set output [odb::dbNet_create $block eco11_isolation_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $far {
+        $iterm connect $output
+    }
+}
+puts "eco_function.tcl: $isolated routed nets buffered beside their drivers for their new loads"
 
 # ---------------------------------------------------------------- dead logic
 

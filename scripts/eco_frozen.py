@@ -74,6 +74,10 @@ def main():
             farthest = max(farthest, abs(x1 - x0) + abs(y1 - y0))
     moved.sort()
 
+    moved_text = ""
+    if moved:
+        moved_text = (f"{len(moved)} start cells are moved, by at most {farthest / 1000:.2f} um, where the timing "
+                      "repair of the patched layout made room for its buffers and larger drivers; ")
     with open(arguments.out, "w") as handle:
         handle.write(f"""# ----------------------------------------------------------------
 # {arguments.out.split('/')[-1]}
@@ -86,7 +90,7 @@ def main():
 [frozen]
 start  = "{arguments.start_path}"
 keep   = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "{len(removed)} start cells are removed because the patch left them without a load; {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; {len(moved)} start cells are moved, by at most {farthest / 1000:.2f} um, where the timing repair of the patched layout made room for its buffers and larger drivers; every other start cell keeps its place"
+reason = "{len(removed)} start cells are removed because the patch left them without a load; {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; {moved_text}every other start cell keeps its place"
 except = [
 {quoted(removed + added + moved)}
 ]

@@ -83,11 +83,16 @@ def trace(cells):
     return chains, parities
 
 
+# Chain tables are printed by the stitching of the flow and by a
+# functional ECO that stitches new flops into the chains.
+STITCH_SOURCES = ("scan_stitch.tcl", "eco_function.tcl")
+
+
 def stitch_lengths(path):
     lengths = {}
     with open(path) as handle:
         for line in handle:
-            if "scan_stitch.tcl" in line:
+            if any(source in line for source in STITCH_SOURCES):
                 match = STITCH.search(line)
                 if match:
                     lengths[int(match.group(1))] = int(match.group(2))

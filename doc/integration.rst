@@ -359,3 +359,22 @@ for it.
 - The reset input ``rst_n`` is a crossing listed with a reason, not verified.
 - The IR analysis has no package or bump resistance.
 - Glitch power is not counted.
+
+11  Release 1.1
+===============
+
+Release 1.1 changes only registers: IRQ_STATUS.MUTE is set once when a
+track's MUTED bit rises, MUTED_FRAMES (0x005C) counts the frames that ended
+with a muted track, and REVISION (0x0030) reads 0x00000101 (Rauma-SRC
+Interface, section 8). Software tells the two releases apart by a read of
+REVISION, which release 1.0 answers with SLVERR and 0. Ports, pins, outline,
+clocks and port budgets are those of release 1.0.
+
+Release 1.1 is built as a functional ECO on the routed database of release
+1.0 and keeps its outline, pins and pin order. It is not yet handed off: its
+layout has not closed timing, and no sign-off run or hand-off view of it
+exists. The chip should keep the views of release 1.0 until the views of
+release 1.1 are written by ``make eco-views`` and read back by ``make
+eco-views-check``, which also give Liberty views of the shift mode for the
+chip's scan timing. The state of the ECO is recorded in the repository's
+run records and README.

@@ -898,7 +898,9 @@ and of its testbench, applied to a copy at build time. The patched RTL is
 synthesized, and the fan-in cones of the registers whose next state it
 changes, and of the new registers, are carried into the routed database of
 release 1.0. Gates that the change leaves without a load are removed. New
-cells are placed beside the cells that they drive, every cell of release 1.0
+cells are placed beside the cells that they drive, and a routed net that
+gains loads far from its driver gets a buffer beside that driver. The new
+logic is sized and buffered before it is routed, every cell of release 1.0
 stays where it is, and only the nets whose pins changed are routed again.
 The 32 flops of MUTED_FRAMES join the scan chain that passes nearest to them
 and take their clock from the leaf of the muted-mask gate's tree beside them.

@@ -57,7 +57,21 @@ matched capacity   ECO       +0.221     0          +0.128     --        0      1
 release            place     +0.250     0          -0.715     not run   --     141,124    2.90 mm2
 release            route     +0.185     0          +0.041     3,309     0      152,119    3.08 mm2
 release            ECO       +0.170     0          +0.139     --        0      152,283    3.08 mm2
+1.1 synthesized    patch     -9.518     --         -0.053     --        0      --         --
+1.1 synthesized    ECO 1     failed     --         --         --        21     --         --
+1.1 new logic      patch     -4.320     --         -0.093     --        0      --         --
+1.1 new logic      ECO 1     failed     --         --         --        22     --         --
+1.1 buffered       patch     -5.759     --         -0.018     --        0      --         --
+1.1 buffered       ECO 1     +0.094     --         +0.001     --        0      --         --
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
+
+The ``1.1`` rows are the functional ECO of release 1.1 on the layout of
+run ``release`` (record ``eco_1p1.rst``): ``patch`` is the patch stage's
+extracted layout as the first timing ECO round reads it, and ``ECO n`` the
+layout after round n as the next round reads it, or ``failed`` with the
+router's violations where the round's routing did not end clean. These rows
+give func setup and hold at the slow and fast corners from the ECO's own
+view, and no global routing runs in them.
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

@@ -1,0 +1,203 @@
+..
+   ----------------------------------------------------------------
+   eco_1p1.rst
+   Run record of release 1.1, a functional ECO on release 1.0
+   ----------------------------------------------------------------
+
+==================================
+Release 1.1: Functional ECO Record
+==================================
+
+Release 1.1 changes the MUTE event and adds the MUTED_FRAMES and REVISION
+registers (Rauma-SRC Specification, section 12). It is built as an ECO on
+the routed database of release 1.0, run ``release``, which ``make eco``
+rebuilt from this repository at the start of the work (the same layout as
+the clean clone of commit ``1057294``: 152,283 cells, func setup +0.170 ns
+and hold +0.139 ns in the flow's report). The RTL, bench and flow of
+release 1.0 were not changed.
+
+1  Patch of the RTL and the bench
+=================================
+
+``eco/1.1/rtl.patch`` changes four files of the frozen RTL. The sequencer
+raises ``mute_event`` for ``muted_frame & ~muted`` instead of
+``muted_frame``, and keeps the 32-bit saturating count ``muted_frames``
+behind the clock gate of the muted mask. The core port reads it at 0x005C,
+the register file forwards 0x005C to the core and answers 0x0030 itself
+with the constant REVISION, and the top connects the new port.
+
+``eco/1.1/tb.patch`` adds the bench run ``+test=mute`` and changes one
+expectation of release 1.0: in ``+test=kernel`` the read of 0x0030, which
+expected SLVERR, now expects REVISION with OKAY. No other test of release
+1.0 has an expectation that the change alters. ``+test=fills`` checks that
+MUTE is set for a track that was stopped before it muted, which holds in
+both releases. The new run holds a track muted for three frames and checks
+one event, a second event after the track has played and muted again, two
+events for tracks that mute in successive frames, ``irq`` with only the
+MUTE enable set, MUTED_FRAMES after every frame, its clear by a core reset
+and the rise counted in the first frame after it, and REVISION, whose write
+gets SLVERR. It was seen to fail on seven wrong versions of the RTL, among
+them the release 1.0 event, a count of every frame, a count and a mask not
+cleared by the core reset, and a wrong or writable REVISION.
+
+The saturation of MUTED_FRAMES cannot be reached by the bench, so it is
+proven on the patched sequencer by ``make eco-saturation``
+(``formal/saturation``): with the reset released the count only moves up
+by one and never leaves 2^32 - 1. The proof ends by k-induction in a few
+seconds, and fails on a copy whose count wraps.
+
+2  Patch of the routed database
+===============================
+
+2.1  Changed cones
+------------------
+
+The patched RTL was synthesized with the release's own script. Its netlist
+differs from release 1.0's in units that the patch does not touch (each
+lane has 39 cells fewer, and three of its registers are kept apart where
+release 1.0 shares them), so it is not compared cell by cell.
+``scripts/eco_patch.py`` compares every register input, clock gate enable,
+macro input and output port of the units that the patch touches (the
+sequencer, the core port, the register file and the top) with release
+1.0's routed netlist, as functions of the registers, macros and ports that
+feed them. Registers match by name without the suffix that synthesis gives
+them. Random patterns separate most inputs at once, and an SMT solver
+(z3) proves each of the others equal or finds it changed, since a random
+pattern seldom hits the decode of a wide address.
+
+==========================================  ==========
+Figure                                      Value
+==========================================  ==========
+Inputs compared                             25,029
+Inputs proven equal by the solver           24,990
+Inputs changed                              39
+Registers added                             32
+Gates built from the new netlist            614
+Nodes taken from routed nets                584
+Candidates refused by the solver            129
+==========================================  ==========
+
+The changed inputs are exactly those that the RTL patch reaches: the D
+inputs of ``u_sequencer.mute_event``, of the 32 bits of
+``u_core_port.ack_rdata`` and of ``u_core_port.ack_err``, and in the
+register file those of ``state[1]``, ``state[2]``, ``resp_q[1]``,
+``rdata_q[0]`` and ``rdata_q[8]`` (the two bits that REVISION sets). The 21
+registers of the lanes that the new synthesis keeps apart are not carried
+over, since the lanes' RTL is unchanged. Release 1.0's netlist, with those
+registers shared, was proven equal to the same RTL.
+
+The gates built, by kind, are a22oi 148, inv 94, a221oi 68, nand4 50,
+nand2 35, and2 34, nor2b 29, and4 23, nor2 23, o21ai 21, xor2 16, a21oi 13,
+nand3 11, and 49 more of nine kinds. Of release 1.0's cells, 488 were left
+without a load and removed: 324 in the core port (the old read
+multiplexer of ``ack_rdata``), 29 in the register file, 6 in the sequencer
+and 129 buffers of the flow's repairs.
+
+2.2  Carrying the patch into the layout
+---------------------------------------
+
+``flow/eco_function.tcl`` reads release 1.0's final database, removes the
+fill, creates the new nets, registers and gates, and rewires the 39 inputs.
+Each new register is placed among the registers of its clock gate, here
+the 64 flops of the muted mask, and each new gate at the middle of the
+placed cells that it drives, from the endpoints back to the leaves. Where
+several routed nets carry a node's function, the one whose loads lie
+nearest is taken; for the clock this is the leaf of the muted-mask gate's
+tree beside the new register. The gates left without a load are then
+removed, and the new registers enter the scan chain after the nearest scan
+flop of their clock gate. Chain 3 grows from 1,819 to 1,851 flops, and the
+chain table that the gate-level scan test reads is traced again from the
+ports. Every cell of release 1.0 is locked while the new cells are
+legalized, the changed nets are routed again, and the fill is placed
+again.
+
+3  Runs
+=======
+
+The patch stage was run three times, each followed by the timing ECO
+rounds of release 1.0 (``flow/eco.tcl``), which repair on the extracted
+layout and route the changed nets again. All runs used eight threads.
+
+3.1  Patch stage alone
+----------------------
+
+The first patch stage placed the new gates at the sizes that synthesis
+chose, with no wires in view, and routed them with no violation and no
+antenna fault (1,262 nets routed again, 22 minutes of detailed routing).
+Its netlist was proven equal to the patched RTL by the equivalence check
+of ``make equiv`` (``tools/equiv.sh``) in 4 minutes. The frozen check of
+sign-off on its DEF (``--only frozen``) found the outline, pins, pin order
+and ports unchanged, the 488 removed cells and the 32 added registers, and
+no cell moved: cells_added 646, cells_removed 488, cells_moved 0 and
+nets_rerouted 4,812, the last counting the neighbours that the router moved.
+
+Its extracted timing was far off:
+
+::
+
+    ECO misses at the start: setup -9.518 ns, hold -0.053 ns, 381 pins over the slew limit, 132 over the load limit
+
+The worst paths run through chains of the smallest gates, each driving
+40 to 70 fF, such as the ripple carry of the new count (7.4 ns short) and
+the new read multiplexer behind routed nets of release 1.0 whose drivers
+now reach loads up to 0.5 mm away. The first ECO round repaired setup to
++0.008 ns with 777 new cells (582 buffers from the setup repair alone),
+resized 222 cells and nudged 97 cells of release 1.0 by a few microns to
+make room. Its detailed routing of 1,863 nets ended after 64 iterations
+with 21 violations and 18 antenna faults, so the round stopped.
+
+3.2  Repair of the new logic before routing
+-------------------------------------------
+
+The patch stage then repaired the new logic on placement estimates before
+any wire was drawn, with every cell of release 1.0 and every net that the
+patch left alone held. It added 222 cells and read +0.41 ns, and routed
+clean. The extracted layout still missed by 4.3 ns:
+
+::
+
+    ECO misses at the start: setup -4.320 ns, hold -0.093 ns, 69 pins over the slew limit, 65 over the load limit
+
+The repair cannot buffer a net whose driver is held, so a routed net of
+release 1.0 that the patch gave new loads far away kept its small driver:
+``u_core_port._1355_`` (nor2b_2) drove 0.47 pF with a 3 ns slew. The ECO
+round again added 671 cells, 596 of them buffers of the setup repair, and
+its routing ended with 22 violations and 13 antenna faults.
+
+3.3  Buffers beside the release's drivers
+-----------------------------------------
+
+Each routed net whose new loads lie more than 50 um from its driver now
+gets a buffer beside the driver, which drives the new loads, so that the
+release's cell only sees a short stub more and the repair may size and
+split the new part. The repair keeps these buffers (``-skip_buffer_removal``
+in ``tools/eco.mk``); without that option it took 453 of the 508 out again
+on the estimates. This run added 508 such buffers and 165 cells of repair.
+
+Its patch stage routed 1,935 nets again with no violation and no antenna
+fault. The netlist of this patch stage was checked on its own, since no
+repaired layout of release 1.1 has passed its routing yet:
+
+==============================================  ==========================================
+Check on the patch stage's netlist              Result
+==============================================  ==========================================
+Equivalence with the patched RTL                proven (``tools/equiv.sh``), scan_en held
+                                                at 0, 18 macros compared at their pins
+Scan shift through every chain                  pass, chain 3 at 1,851 flops, 0 mismatches
+                                                (``tests/gate/run_gate.py scan``)
+Scan shift with one link cut                    rejected, as it must be
+Reset from an all-X start                       pass, no control output unknown
+==============================================  ==========================================
+
+The extracted layout of this stage still missed setup by 5.8 ns:
+
+::
+
+    ECO misses at the start: setup -5.759 ns, hold -0.018 ns, 54 pins over the slew limit, 70 over the load limit
+
+Its worst path is the ripple carry of MUTED_FRAMES: 17 gates of the
+smallest drive in a row, each driving 20 to 75 fF of routed wire, behind a
+count flop whose output drives 0.26 pF to the core port's read
+multiplexer. The placement estimates of the repair read these nets at a
+fraction of their extracted load, so the repair saw them meet timing with
+0.41 ns to spare and left the gates at their sizes.

@@ -149,6 +149,7 @@ $(ECO_OUT)/final.gds: $(ECO_LAYOUT)/6_eco.odb flow/report.tcl
 	    cat $(ECO_OUT)/final_$${mode}_summary.rpt; \
 	done
 	cp $(ECO_LAYOUT)/6_eco.def $(ECO_LAYOUT)/6_final.def
+	@mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco11
 	$(FLOW) FLOW_VARIANT=eco11 do-gds
 	cp $(ECO_LAYOUT)/6_final.gds $@
 

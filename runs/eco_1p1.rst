@@ -201,3 +201,84 @@ count flop whose output drives 0.26 pF to the core port's read
 multiplexer. The placement estimates of the repair read these nets at a
 fraction of their extracted load, so the repair saw them meet timing with
 0.41 ns to spare and left the gates at their sizes.
+
+3.4  Timing rounds of the buffered patch
+----------------------------------------
+
+The rounds of ``flow/eco.tcl`` then closed the layout. Each round reads
+the layout afresh with extracted parasitics, and the third found nothing
+to mend.
+
+=================================  ==========  ==========  ==========
+Figure, ECO's fresh view           Round 1     Round 2     Round 3
+=================================  ==========  ==========  ==========
+Setup at the start (ns)            -5.759      +0.094      +0.099
+Hold at the start (ns)             -0.018      +0.001      +0.028
+Pins over the slew limit           54          8           0
+Pins over the load limit           70          11          0
+Drivers sized up for slew          27          5           --
+Cells added, resized               539, 254    23, 20      none
+Cells nudged by the repairs        102         5           --
+Nets routed again                  1,487       95          --
+Router violations at the end       0           0           --
+=================================  ==========  ==========  ==========
+
+The setup repair of round 1 added 508 buffers, most of them on the count
+and the read multiplexer. The flow's report of the result reads func and
+mbist setup +0.099 ns, shift setup +1.568 ns and hold +0.080 ns at the slow
+corner, with 153,676 cells, 3.099 mm2 of cell area and 65.6 % utilization
+of the core (release 1.0: 152,283 cells, 65.4 %).
+
+4  Frozen figures
+=================
+
+Against release 1.0's routed DEF, counted by ``scripts/eco_frozen.py`` on
+the two DEFs (fill, decap and tap cells left out), the ECO of section 3.4
+gives the figures below, with the bounds that the sign-off configuration
+set on them after the first patch stage and before any layout of release
+1.1 was judged.
+
+=============================  ==========  ==========
+Figure                         Measured    Bound
+=============================  ==========  ==========
+Cells added                    1,881       1,200
+Cells removed                  488         700
+Cells resized                  87          400
+Cells moved                    123         0
+=============================  ==========  ==========
+
+The outline, the pins, their order and the ports are those of release 1.0.
+The cells added are the patch's 646, the 508 buffers beside release 1.0's
+drivers, 165 of the repair of the new logic and 562 of the timing rounds.
+The 123 moved cells of release 1.0 were moved by the rounds' repairs: 107 by
+5 um or less, where the repair made room for a buffer or a larger driver,
+and four by 32 to 53 um, three of them resized by the same repair
+(``tree_buffer_4125``, 52.9 um, ``load_slew10834``, 48.3 um,
+``u_sequencer._23124_``, 38.2 um, and ``u_sequencer.frame_cycle[4]``, 32.3
+um). The repair of the new logic in the patch stage holds every release
+cell in place, but the rounds use release 1.0's repair, which does not.
+The frozen table lists the removed, added and moved cells as exceptions
+with this reason, and the two bounds that the figures exceed stand as misses
+in ``signoff/pending``.
+
+5  Checks of the layout of release 1.1
+======================================
+
+The project's own checks ran on the netlist of section 3.4.
+
+=============================================  ===============================================
+Check                                          Result
+=============================================  ===============================================
+Equivalence with the patched RTL               proven, ``make eco-equiv``, 4 minutes
+(``make eco-equiv``)
+Scan shift through every chain                 pass, 17 chains, chain 3 at 1,851 flops
+Reset from an all-X start                      pass, no control output unknown
+Memory BIST from the TAP                       pass on 18 macros
+=============================================  ===============================================
+
+Not run on release 1.1: ``make eco-power`` (power, enable duty and IR drop
+of the three workloads), ``make eco-views`` and its checks (hand-off views,
+with the shift-mode Liberty views), the broken inputs of ``make
+eco-gate-bad`` on this netlist (the cut scan link was rejected on the patch
+stage's netlist, section 3.3), and ``make eco-signoff`` as one call, whose
+parts were run one by one.

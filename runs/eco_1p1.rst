@@ -282,3 +282,18 @@ with the shift-mode Liberty views), the broken inputs of ``make
 eco-gate-bad`` on this netlist (the cut scan link was rejected on the patch
 stage's netlist, section 3.3), and ``make eco-signoff`` as one call, whose
 parts were run one by one.
+
+6  Sign-off run
+===============
+
+The whole run ``signoff run signoff/rauma_src-1.1.toml --record --out
+build/eco/signoff`` was started on the layout of section 3.4 at 04:34 UTC.
+When this record was written, 47 minutes in, it had judged design, size,
+bench, structure, coverage, equivalence with the synthesized patched
+netlist, crossings, placement, gate-level simulation on both netlists,
+the frozen table, power and antenna, all passed, and the mutant draw open
+as listed (``signoff/excerpts/whole_run_1p1.txt``). The frozen check passed
+with 611 placement exceptions (the removed and moved cells) and 32 clock
+tree exceptions (the new registers). Timing, electrical limits, clocks,
+the RTL comparison, grid, IR drop, DRC and LVS had not been reported yet,
+so no verdict of release 1.1 is given here.

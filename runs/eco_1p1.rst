@@ -288,8 +288,8 @@ parts were run one by one.
 
 The whole run ``signoff run signoff/rauma_src-1.1.toml --record --out
 build/eco/signoff`` was started on the layout of section 3.4 at 04:34 UTC.
-When this record was written, 47 minutes in, it had judged design, size,
-bench, structure, coverage, equivalence with the synthesized patched
+When this record was written, 47 minutes in, it had reported size, bench,
+structure, coverage, equivalence with the synthesized patched
 netlist, crossings, placement, gate-level simulation on both netlists,
 the frozen table, power and antenna, all passed, and the mutant draw open
 as listed (``signoff/excerpts/whole_run_1p1.txt``). The frozen check passed

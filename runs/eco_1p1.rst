@@ -295,5 +295,5 @@ the frozen table, power and antenna, all passed, and the mutant draw open
 as listed (``signoff/excerpts/whole_run_1p1.txt``). The frozen check passed
 with 611 placement exceptions (the removed and moved cells) and 32 clock
 tree exceptions (the new registers). Timing, electrical limits, clocks,
-the RTL comparison, grid, IR drop, DRC and LVS had not been reported yet,
+the RTL comparison, IR drop, DRC and LVS had not been reported yet,
 so no verdict of release 1.1 is given here.

@@ -288,10 +288,10 @@ parts were run one by one.
 
 The whole run ``signoff run signoff/rauma_src-1.1.toml --record --out
 build/eco/signoff`` was started on the layout of section 3.4 at 04:34 UTC.
-When this record was written, 47 minutes in, it had reported size, bench,
+When this record was written, 63 minutes in, it had reported size, bench,
 structure, coverage, equivalence with the synthesized patched
 netlist, crossings, placement, gate-level simulation on both netlists,
-the frozen table, power and antenna, all passed, and the mutant draw open
+the frozen table, power, antenna and the supply grid, all passed, and the mutant draw open
 as listed (``signoff/excerpts/whole_run_1p1.txt``). The frozen check passed
 with 611 placement exceptions (the removed and moved cells) and 32 clock
 tree exceptions (the new registers). Timing, electrical limits, clocks,

@@ -104,26 +104,15 @@ $(ECO_LAYOUT)/function/6_function.odb: $(STAMP_DIR)/eco_function.sha | $(ECO_PAT
 
 # ---------------------------------------------------------------- timing repair of the patched layout
 
-# The rounds of release 1.0's timing ECO, from the patched database, with
-# every cell of release 1.0 locked through the repairs (eco_release.tcl).
-# The cells are those of release 1.0's final DEF, physical-only cells left
-# out.
-$(STAMP_DIR)/eco_repair.sha: $(STAMP_DIR)/eco_function.sha flow/eco_release.tcl flow/eco.tcl flow/eco_mend.tcl \
-                             flow/extract.tcl flow/extraction.tcl constraints/rauma_src.sdc constraints/func.sdc \
+# The same rounds as release 1.0's timing ECO, from the patched database
+$(STAMP_DIR)/eco_repair.sha: $(STAMP_DIR)/eco_function.sha flow/eco.tcl flow/eco_mend.tcl flow/extract.tcl \
+                             flow/extraction.tcl constraints/rauma_src.sdc constraints/func.sdc \
                              constraints/shift.sdc constraints/mbist.sdc FORCE
 	$(write_stamp)
 
-ECO_RELEASE_CELLS = $(ECO_LAYOUT)/release_cells.txt
-
-$(ECO_RELEASE_CELLS): $(OUT_DIR)/final.def
-	@mkdir -p $(dir $@)
-	awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { exit } \
-	     inside && $$1 == "-" && $$3 !~ /fill|decap|tapcell/ { print $$2 }' $< > $@
-	wc -l < $@
-
 eco-layout: $(ECO_LAYOUT)/6_eco.odb
 
-$(ECO_LAYOUT)/6_eco.odb: $(STAMP_DIR)/eco_repair.sha $(ECO_RELEASE_CELLS) | $(ECO_LAYOUT)/function/6_function.odb
+$(ECO_LAYOUT)/6_eco.odb: $(STAMP_DIR)/eco_repair.sha | $(ECO_LAYOUT)/function/6_function.odb
 	rm -rf $(ECO_LAYOUT)/round* $(ECO_LAYOUT)/6_eco*
 	DB=$(ECO_LAYOUT)/function/6_function.odb PREFIX=$(ECO_LAYOUT)/6_function \
 	    $(call route_script,flow/extract.tcl,$(ECO_LAYOUT)/extract.log) || { tail -20 $(ECO_LAYOUT)/extract.log; exit 1; }
@@ -132,8 +121,7 @@ $(ECO_LAYOUT)/6_eco.odb: $(STAMP_DIR)/eco_repair.sha $(ECO_RELEASE_CELLS) | $(EC
 	while :; do \
 	    out=$(ECO_LAYOUT)/round$$round; mkdir -p $$out; \
 	    DB=$$db SPEF_SLOW=$${spef}_slow.spef SPEF_FAST=$${spef}_fast.spef OUT=$$out FLOW_DIR=$(CURDIR)/flow \
-	        ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" RELEASE_CELLS=$(ECO_RELEASE_CELLS) \
-	        $(call route_script,flow/eco_release.tcl,$$out/eco.log) \
+	        ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" $(call route_script,flow/eco.tcl,$$out/eco.log) \
 	        || { tail -20 $$out/eco.log; exit 1; }; \
 	    grep "^ECO misses at the start" $$out/eco.log; \
 	    if grep -q "^ECO round: nothing to mend" $$out/eco.log; then \

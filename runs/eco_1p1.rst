@@ -229,6 +229,47 @@ mbist setup +0.099 ns, shift setup +1.568 ns and hold +0.080 ns at the slow
 corner, with 153,676 cells, 3.099 mm2 of cell area and 65.6 % utilization
 of the core (release 1.0: 152,283 cells, 65.4 %).
 
+3.5  Rounds with release 1.0's cells held
+-----------------------------------------
+
+The 123 cells of release 1.0 that the rounds of section 3.4 move (section
+4) break the bound of no moved cell. A scratch session on the patch
+stage's database showed where they move: the load and slew repair (64
+cells moved) and the setup repair (185 cells moved, new ones among them)
+legalize their own new and resized cells by pushing neighbours aside, even
+with ``-skip_cell_moves``, while the legalization that follows moves none. With every cell of release 1.0
+locked before the repairs, they moved none and still reached a similar
+estimate (-0.40 ns against -0.33 ns).
+
+Commit ``04c76ef`` ran the rounds so (``flow/eco_release.tcl``, four
+threads, in a scratch folder). The round's own sizing of slew drivers was
+left out for release cells, since a larger cell locked in place overlapped
+its neighbours, and the repair buffered those nets instead.
+
+=================================  ==========  ==========
+Figure, ECO's fresh view           Round 1     Round 2
+=================================  ==========  ==========
+Setup at the start (ns)            -5.759      -0.513
+Hold at the start (ns)             -0.018      +0.031
+Pins over the slew limit           54          12
+Pins over the load limit           70          9
+Cells added, resized               583, 191    444, 80
+Setup repair's own estimate (ns)   -0.216      -1.666
+Nets routed again                  1,186       890
+Router violations at the end       0           not ended
+=================================  ==========  ==========
+
+Round 1 routed clean, its detailed routing in 41 minutes. The second round's setup repair ended
+1.67 ns short on its own estimate, worse than where it started, after 429
+more buffers on the count and the read multiplexer, whose long wires it
+can only buffer once no cell may make room. The run stopped while that
+round routed, when every process of the session ended, and it was not
+resumed, since the rounds were not converging and had already added 1,027
+cells. The rounds of section 3.4 stand, and commit ``bc6cae2`` returned
+the make rule to them. Meeting the bound would need the patch stage to
+place the count and the read multiplexer where release 1.0's cells leave
+room, before any round runs.
+
 4  Frozen figures
 =================
 

@@ -8,10 +8,12 @@ CC      ?= cc
 THREADS ?= 4
 LIMIT   ?= 300
 BUILD   ?= ../build/formal
+RTL     ?= ../rtl
+ECO_RTL ?= ../build/eco/src/rtl
 
 MODELS  := fill_protocol window_pipeline
 
-.PHONY: all mutants mutants-open clean
+.PHONY: all mutants mutants-1.1 mutants-open clean
 .SECONDARY:
 
 all: $(MODELS:%=$(BUILD)/%.log)
@@ -41,14 +43,18 @@ $(BUILD)/%.log: $(BUILD)/%
 	mv $@.run $@; echo "$*: passed"
 
 # Mutant proofs, one thread each. Every proof and planted mutant must end
-# as expected, or the target fails. mutants-open holds the sequencer part
-# of the staged target proof, which has not ended within LIMIT and fails
-# until it does.
+# as expected, or the target fails. mutants-1.1 runs the same proofs on
+# release 1.1's patched RTL, which make eco-src writes. mutants-open holds
+# the two-copy sequencer proofs of the staged target, which have not ended
+# within LIMIT and fail until they do.
 mutants:
-	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
+	RTL=$(abspath $(RTL)) BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
+
+mutants-1.1:
+	RTL=$(abspath $(ECO_RTL)) BUILD=$(abspath $(BUILD))/release-1.1 JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
 
 mutants-open:
-	BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh open
+	RTL=$(abspath $(RTL)) BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh open
 
 clean:
 	rm -rf $(BUILD)

@@ -337,3 +337,142 @@ The sign-off draw was not run again, and its figure of 25 caught stays, so
 the item stays open in ``signoff/pending``. Number 29 counts among the
 proven survivors, and number 3 is one proof short: the sequencer part of
 section 5.2.
+
+6  Sixth attempt: split at the staging buffer
+=============================================
+
+Survivor 3 was taken up again on the RTL of commit ``09589a0``, with no
+change of the RTL, the draw or the bench. The two-copy sequencer relation of
+section 5.2 was split into smaller proofs, described in the Formal models
+datasheet, section 6.5. The same run also added an ``RTL`` variable to the
+proof scripts and ran the held proofs on release 1.1's patched RTL.
+
+6.1  Method
+-----------
+
+With its clock inverted, track 41's target gate latch is open while
+``clk`` is high, so the target loads ``write_data`` at the falling edge of
+a write cycle, half a cycle before the original loads the same value. The
+staging buffers of the two copies then differ only in that register, and
+only between the falling and the rising edge of a cycle that writes it.
+The proof was split into a staging part (two copies of
+``rauma_seq_staging``), a target reads part (one copy of the committed
+sequencer, with ``formal/mutants/safety.sh``), a pipeline part (two copies
+of the sequencer with the staged target free outside its reads) and the
+receiver proofs of section 5.2. The staging buffer's read data are free
+inputs in the sequencer models, which removes its 5,440 registers.
+
+The first reading of the RTL suggested that no register ever takes
+``stage_target`` in a cycle that writes track 41's target while track 41 is
+read, so that the pipeline part would not be needed. That is not so. The
+state stage loads in its bubble after each valid entry, where
+``stage_read_track`` is ``port_track``, and ``sequencer_bubble_reads``
+fails at step 26 (frame cycle 4): with groups 0 and 1 committed and group
+2 not, the bubble of track 8 takes the target of track 41 while the host
+writes it. Only valid entries and ``HOST_STAGE`` reads are free of the
+window, which ``sequencer_target_reads`` proves.
+
+6.2  Outcome
+------------
+
+The staging and target reads parts are proven, and each fails on its
+planted mutant. The staging model has 12,545 latches and 191,552 AND
+gates, and ABC's ``ind`` closed it in the first frame after 434 s. The
+target reads model, one copy without the staging buffer, has 1,683
+latches. The lines below are from the runs::
+
+    staging_target_stated: proven equal, 488 s
+    sequencer_target_reads: proven, 9 s
+    sequencer_bubble_reads: property fails as planted, 17 s
+    pipeline_target_stated: FAILED, expected pass, got UNDECIDED in 4 frames, exit 124 after 1500 s
+    mutant proofs, held set: all 19 as expected
+
+The pipeline part is not proven. Its bounded check of 8
+steps passes and it fails at step 9 on a planted host read that takes the
+staged target one cycle early, but its induction step did not end, so
+draw 3 stays open. The runs on the pipeline part's AIG (9,783 latches,
+105,616 AND gates) are listed below.
+
+=========================================  ==================================================
+Run                                        Outcome
+=========================================  ==================================================
+ABC ``ind -F 4``                           stopped undecided at the limit, 1,500 s, and
+                                           once earlier at 827 s
+ABC ``scorr`` (9,783 to 7,609 latches),    counterexamples to induction at every depth up to
+then ``ind -F 4`` and ``ind -F 16``        16, in under 10 s
+ABC ``scorr`` then ``pdr``                 frame 27 at 744 s, stopped
+``sby`` k-induction, yices, depth 2        induction step 1 not solved in 18 minutes, stopped
+Yosys ``sat -tempinduct``, 2 steps, on     induction step 2 not solved in 8 minutes, stopped
+the narrowing copy below
+=========================================  ==================================================
+
+The counterexamples were narrowed down with copies in which both sides
+take the same staged target. With every register compared, or with the
+data of the scale to descriptor stages compared only while valid, ABC gave
+no quick counterexample. Once the advance stage's data were also compared
+only while valid, it gave one at every depth, and with the state SRAM
+write data left out of the macro signature it did not. The write-back data
+come from the advance stage, and the proof asserts that a state SRAM write
+has its entry in the advance stage, so the missing invariant lies there,
+but it was not found and no trace of it was read out. These narrowing runs
+were stopped before their induction ended, so none of them is a proof.
+
+By reading, the test mode case differs: every gate is open, the mutant's
+target takes ``write_data`` at each falling edge, and the original's at
+each rising edge. ``staging_test_mode`` shows the copies' staging buffers
+differ at step 6 with ``test_mode`` = 1. No test mode run of the sequencer
+was made, and no proof covers test mode.
+
+6.3  Release 1.1
+----------------
+
+Release 1.1 adds ``muted_frames`` from the sequencer to the core port. The
+wrappers connect it to free inputs or to the compared outputs when the RTL
+folder's core port has the port, and leave it out otherwise. Every perl
+edit now ends in ``or die``, so an edit that no longer matches its file
+fails the run instead of making a partial mutant, and a missing RTL folder
+fails as well. Both were seen to fail once on a bad input.
+
+``make -C formal mutants-1.1`` ran the held proofs on the patched RTL in
+``build/eco/src/rtl``. The first run, of the 13 proofs of section 5 on
+three threads, ended with all as expected in 536 s. The second, of the 19
+proofs of this attempt on four threads, ended with all as expected in
+557 s. Every edit applied to the patched files unchanged. The pipeline
+proof and the two-copy relation of section 5.2 were not run on release
+1.1.
+
+6.4  Results
+------------
+
+The runs of ``make -C formal mutants`` on commit ``09589a0`` and of
+``make -C formal mutants-1.1`` are given below, four threads each. The
+pipeline proof and its planted mutant were run alone, on the committed RTL
+only.
+
+========================  ==================================  =======  ===========
+Run                       Result                              RTL      Release 1.1
+========================  ==================================  =======  ===========
+staging_target_stated     proven                              488 s    487 s
+staging_target_open       fails at step 8, as planted         54 s     42 s
+sequencer_target_reads    proven                              9 s      6 s
+sequencer_writes_open     fails at step 70, as planted        28 s     22 s
+sequencer_bubble_reads    fails at step 26, as it must        17 s     11 s
+staging_test_mode         differs at step 6, as it must       46 s     31 s
+pipeline_target_stated    undecided at the limit              1,500 s  not run
+pipeline_read_early       fails at step 9, as planted         31 s     not run
+front_write_valid         proven                              263 s    382 s
+lane_gate_stated          proven                              204 s    280 s
+fetch_window_stated       proven                              220 s    313 s
+fetch_span_mask           proven                              217 s    200 s
+sync_second_stage         proven                              32 s     35 s
+front_descriptor_stated   proven                              6 s      4 s
+Section 5 planted         as planted                          5 to     5 to
+mutants (7 runs)                                              264 s    215 s
+All 19 runs of the set    as expected                         530 s    557 s
+========================  ==================================  =======  ===========
+
+The figures after this attempt are those of section 5: the draw catches
+25 of 30, numbers 1, 2, 16 and 29 are proven to change no output, and
+number 3 is neither caught nor proven. Its staging and target reads parts
+now stand, and the pipeline part is the proof still missing. The sign-off
+draw was not run again, and the item stays open in ``signoff/pending``.

@@ -10,14 +10,18 @@
 # taken to one global clock (latches, gated clocks and asynchronous
 # resets included), registers and outputs are matched by name, and the
 # matches are proven by induction from any common state. EDIT is a perl
-# expression that makes the mutant from rtl/FILE. EXPECT is pass for a
-# proof, or fail for a planted mutant that changes an output.
+# expression that makes the mutant from FILE of the RTL folder (RTL,
+# rtl/ by default). EXPECT is pass for a proof, or fail for a planted
+# mutant that changes an output.
 
 set -u
 name=$1 top=$2 file=$3 edit=$4 expect=$5
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../rtl" && pwd)
+rtl=$(cd "${RTL:-$here/../../rtl}" 2>/dev/null && pwd) || {
+    echo "$name: FAILED, no RTL folder ${RTL:-}"
+    exit 1
+}
 build=${BUILD:-$here/../../build/formal}/mutants
 limit=${LIMIT:-1200}
 work=$build/$name
@@ -27,7 +31,10 @@ mkdir -p "$work.src"
 
 # ---------------------------------------------------------------- mutant source
 
-perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"
+if ! perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"; then
+    echo "$name: FAILED, the edit does not apply to $rtl/$file"
+    exit 1
+fi
 if cmp -s "$rtl/$file" "$work.src/$file"; then
     echo "$name: FAILED, the edit changes nothing in $file"
     exit 1

@@ -12,7 +12,8 @@
 # signal under which they are read. The assertions in TOP are the
 # invariants of each copy, and TOP.same lists functions assumed equal for
 # equal operands. The mutant copy is read with MUTANT_SIDE defined. EDIT
-# is a perl expression that makes the mutant from rtl/FILE, or empty.
+# is a perl expression that makes the mutant from FILE of the RTL folder
+# (RTL, rtl/ by default), or empty.
 # SCOPE holds the words settled (stim changes only at a rising clock
 # edge), equal_start (registers without reset start equal) and both (EDIT
 # applies to both copies), or free. EXPECT is pass for a proof, or fail
@@ -26,7 +27,10 @@ set -u
 name=$1 top=$2 stim=$3 scope=$4 file=$5 edit=$6 expect=$7 join=${8:-}
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../rtl" && pwd)
+rtl=$(cd "${RTL:-$here/../../rtl}" 2>/dev/null && pwd) || {
+    echo "$name: FAILED, no RTL folder ${RTL:-}"
+    exit 1
+}
 build=${BUILD:-$here/../../build/formal}/mutants
 limit=${LIMIT:-1200}
 work=$build/$name
@@ -49,7 +53,10 @@ mkdir -p "$work.src"
 
 cp "$rtl/$file" "$work.src/$file"
 if [ -n "$edit" ]; then
-    perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"
+    if ! perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"; then
+    echo "$name: FAILED, the edit does not apply to $rtl/$file"
+    exit 1
+fi
     if cmp -s "$rtl/$file" "$work.src/$file"; then
         echo "$name: FAILED, the edit changes nothing in $file"
         exit 1
@@ -72,6 +79,9 @@ for unit in $units; do
         mutant="$mutant $rtl/$unit.sv"
     fi
 done
+# Release 1.1 adds the muted frame count from the sequencer to the core port
+defines=""
+! grep -q "muted_frames" "$rtl/rauma_core_port.sv" || defines="-D MUTED_FRAMES"
 models="$here/gate_cell.v $here/abstract_macros.v"
 relations=$(ls "$here"/*_relations.sv | tr '\n' ' ')
 joining=""
@@ -128,7 +138,7 @@ abc bmc3
 
 [script]
 read_verilog $models
-read_slang --top $top $gold $relations
+read_slang --top $top $defines $gold $relations
 hierarchy -top $top
 proc -norom
 flatten
@@ -138,7 +148,7 @@ memory_map -rom-only
 rename $top gold
 design -stash gold
 read_verilog $models
-read_slang --top $top -D MUTANT_SIDE $mutant $relations
+read_slang --top $top -D MUTANT_SIDE $defines $mutant $relations
 hierarchy -top $top
 proc -norom
 flatten

@@ -8,15 +8,19 @@
 #
 # TOP has the ports clk, rst_n, test_mode, stim[STIM] and
 # observe[OBSERVE]. EDIT is a perl expression that makes the mutant
-# from rtl/FILE. EXPECT is pass for a proof, or fail for a planted
-# mutant that changes an output and must be found. JOIN is a Yosys
-# script run on each flattened copy, to join abstract macros to TOP.
+# from FILE of the RTL folder (RTL, rtl/ by default). EXPECT is pass
+# for a proof, or fail for a planted mutant that changes an output and
+# must be found. JOIN is a Yosys script run on each flattened copy, to
+# join abstract macros to TOP.
 
 set -u
 name=$1 top=$2 stim=$3 observe=$4 file=$5 edit=$6 expect=$7 join=${8:-}
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$(cd "$here/../../rtl" && pwd)
+rtl=$(cd "${RTL:-$here/../../rtl}" 2>/dev/null && pwd) || {
+    echo "$name: FAILED, no RTL folder ${RTL:-}"
+    exit 1
+}
 build=${BUILD:-$here/../../build/formal}/mutants
 limit=${LIMIT:-1200}
 work=$build/$name
@@ -26,7 +30,10 @@ mkdir -p "$work.src"
 
 # ---------------------------------------------------------------- mutant source
 
-perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"
+if ! perl -0777 -pe "$edit" "$rtl/$file" > "$work.src/$file"; then
+    echo "$name: FAILED, the edit does not apply to $rtl/$file"
+    exit 1
+fi
 if cmp -s "$rtl/$file" "$work.src/$file"; then
     echo "$name: FAILED, the edit changes nothing in $file"
     exit 1
@@ -48,6 +55,9 @@ for unit in $units; do
         mutant="$mutant $rtl/$unit.sv"
     fi
 done
+# Release 1.1 adds the muted frame count from the sequencer to the core port
+defines=""
+! grep -q "muted_frames" "$rtl/rauma_core_port.sv" || defines="-D MUTED_FRAMES"
 models="$here/gate_cell.v $(ls "$here"/*_macros.v 2>/dev/null | tr '\n' ' ')"
 wrappers=$(ls "$here"/*_wrappers.sv | tr '\n' ' ')
 joining=""
@@ -65,7 +75,7 @@ abc pdr
 
 [script]
 read_verilog $models
-read_slang --top $top --ignore-assertions $gold $wrappers
+read_slang --top $top --ignore-assertions $defines $gold $wrappers
 hierarchy -top $top
 proc
 flatten
@@ -73,7 +83,7 @@ $joining
 rename $top gold
 design -stash gold
 read_verilog $models
-read_slang --top $top --ignore-assertions $mutant $wrappers
+read_slang --top $top --ignore-assertions $defines $mutant $wrappers
 hierarchy -top $top
 proc
 flatten

@@ -5,12 +5,13 @@
 
 // ---------------------------------------------------------------- core port
 
-// Every input but the clock and resets is free, taken from stim.
+// Every input but the clock and resets is free, taken from stim. The
+// muted frame count of release 1.1 takes the top of stim.
 module core_port_wrapper (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
-    input  logic [653:0] stim,
+    input  logic [685:0] stim,
     output logic [228:0] observe
 );
 
@@ -71,6 +72,9 @@ module core_port_wrapper (
         .strobe_err       (stim[651]),
         .mute_event       (stim[652]),
         .cue_event        (stim[653]),
+`ifdef MUTED_FRAMES
+        .muted_frames     (stim[685:654]),
+`endif
         .core_moving      (observe[149]),
         .core_commit_busy (observe[150]),
         .event_toggle     (observe[154:151])
@@ -85,12 +89,13 @@ endmodule
 
 // ---------------------------------------------------------------- lane front
 
-// The core port drives the kernel port of lane 0's front, as in the block.
+// The core port drives the kernel port of lane 0's front, as in the
+// block. The muted frame count of release 1.1 takes the top of stim.
 module lane_front_wrapper (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
-    input  logic [817:0] stim,
+    input  logic [849:0] stim,
     output logic [463:0] observe
 );
 
@@ -151,6 +156,9 @@ module lane_front_wrapper (
         .strobe_err       (stim[651]),
         .mute_event       (stim[652]),
         .cue_event        (stim[653]),
+`ifdef MUTED_FRAMES
+        .muted_frames     (stim[849:818]),
+`endif
         .core_moving      (observe[149]),
         .core_commit_busy (observe[150]),
         .event_toggle     (observe[154:151])

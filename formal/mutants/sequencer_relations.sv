@@ -90,6 +90,9 @@ module sequencer_relation (
         .muted          (observe[252:189]),
         .strobe_err     (observe[253]),
         .mute_event     (observe[254]),
+`ifdef MUTED_FRAMES
+        .muted_frames   (observe[565:534]),
+`endif
         .bist_en        (stim[124] & test_mode),
         .bist_sel       (stim[126:125]),
         .bist_men       (stim[127]),
@@ -106,7 +109,10 @@ module sequencer_relation (
     assign observe[259]     = 1'b0;
     assign observe[396:260] = pos_signature;
     assign observe[533:397] = motion_signature;
-    assign observe[610:534] = '0;
+`ifndef MUTED_FRAMES
+    assign observe[565:534] = '0;
+`endif
+    assign observe[610:566] = '0;
 
     // ------------------------------------------------------------ outputs and their valid flags
 

@@ -137,18 +137,40 @@ $(ECO_LAYOUT)/6_eco.odb: $(STAMP_DIR)/eco_repair.sha | $(ECO_LAYOUT)/function/6_
 	    $$out/6_eco_fast.spef $$out/eco.log $(ECO_LAYOUT)/; \
 	cp -p $$routed $(ECO_LAYOUT)/6_eco_drc.rpt
 
+# ---------------------------------------------------------------- clock leaves of the new registers
+
+# The patch hangs the 32 count registers on the root of the muted mask's
+# gated tree, whose buffer then drives 36 pins against the fanout limit of
+# 8. They move to four new leaf buffers, and the rest stays as routed.
+ECO_FINAL = $(ECO_LAYOUT)/clock
+
+$(STAMP_DIR)/eco_clock.sha: $(STAMP_DIR)/eco_repair.sha flow/eco_clock.tcl FORCE
+	$(write_stamp)
+
+.PHONY: eco-clock
+eco-clock: $(ECO_FINAL)/6_eco.odb
+
+$(ECO_FINAL)/6_eco.odb: $(STAMP_DIR)/eco_clock.sha $(ECO_LAYOUT)/6_eco.odb
+	@mkdir -p $(ECO_FINAL)
+	DB=$(ECO_LAYOUT)/6_eco.odb SPEF_SLOW=$(ECO_LAYOUT)/6_eco_slow.spef SPEF_FAST=$(ECO_LAYOUT)/6_eco_fast.spef \
+	    OUT=$(ECO_FINAL) FLOW_DIR=$(CURDIR)/flow ROOT_NET=clknet_0_u_sequencer__00398_ \
+	    REGISTERS='u_sequencer.muted_frames*' \
+	    $(call route_script,flow/eco_clock.tcl,$(ECO_FINAL)/eco_clock.log) \
+	    || { tail -20 $(ECO_FINAL)/eco_clock.log; exit 1; }
+	grep "^ECO clock" $(ECO_FINAL)/eco_clock.log
+
 # ---------------------------------------------------------------- reports and GDS of release 1.1
 
 eco-gds: $(ECO_OUT)/final.gds
 
-$(ECO_OUT)/final.gds: $(ECO_LAYOUT)/6_eco.odb flow/report.tcl
+$(ECO_OUT)/final.gds: $(ECO_FINAL)/6_eco.odb flow/report.tcl
 	@mkdir -p $(ECO_OUT)
 	for mode in $(MODES); do \
-	    STAGE=final MODE=$$mode DB=$(ECO_LAYOUT)/6_eco.odb SPEF=$(ECO_LAYOUT)/6_eco_slow.spef OUT=$(abspath $(ECO_OUT)) \
+	    STAGE=final MODE=$$mode DB=$(ECO_FINAL)/6_eco.odb SPEF=$(ECO_FINAL)/6_eco_slow.spef OUT=$(abspath $(ECO_OUT)) \
 	        FLOW_DIR=$(CURDIR)/flow $(call route_script,flow/report.tcl,$(ECO_OUT)/final_$$mode.log) || exit 1; \
 	    cat $(ECO_OUT)/final_$${mode}_summary.rpt; \
 	done
-	cp $(ECO_LAYOUT)/6_eco.def $(ECO_LAYOUT)/6_final.def
+	cp $(ECO_FINAL)/6_eco.def $(ECO_LAYOUT)/6_final.def
 	@mkdir -p $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/eco11
 	$(FLOW) FLOW_VARIANT=eco11 do-gds
 	cp $(ECO_LAYOUT)/6_final.gds $@
@@ -164,7 +186,7 @@ eco-saturation: $(ECO_SRC)/applied
 
 # ---------------------------------------------------------------- checks of release 1.1
 
-ECO_NETLIST = $(ECO_LAYOUT)/6_eco.v
+ECO_NETLIST = $(ECO_FINAL)/6_eco.v
 ECO_STITCH  = $(ECO_LAYOUT)/function/eco_function.log
 
 .PHONY: eco-equiv eco-gate eco-gate-bad eco-power eco-power-figures eco-signoff
@@ -190,7 +212,7 @@ eco-gate-bad: $(ECO_OUT)/final.gds
 
 # Power, enable duty, IR drop and clock figures of the three workloads on
 # the layout of release 1.1, with the patched bench
-ECO_POWER_VARS = FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_LAYOUT)/6_eco.def FINAL_SPEF=$(ECO_LAYOUT)/6_eco.spef \
+ECO_POWER_VARS = FINAL_NETLIST=$(ECO_NETLIST) FINAL_DEF=$(ECO_FINAL)/6_eco.def FINAL_SPEF=$(ECO_FINAL)/6_eco.spef \
                  POWER_DIR=$(ECO_BUILD)/power CONFIG=$(ECO_CONFIG)
 
 eco-power: $(ECO_OUT)/final.gds

@@ -14,13 +14,13 @@ ECO_VIEW_MODES   = func shift
 ECO_FUNC_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
 ECO_SHIFT_LIBS   = $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_shift_$(corner).lib)
 ECO_VARIANT      = $(notdir $(ECO_LAYOUT))
-ECO_LAYOUT_ENV   = NETLIST=$(ECO_NETLIST) SPEF_SLOW=$(ECO_LAYOUT)/6_eco_slow.spef \
-                   SPEF_TYP=$(ECO_LAYOUT)/6_eco.spef SPEF_FAST=$(ECO_LAYOUT)/6_eco_fast.spef
+ECO_LAYOUT_ENV   = NETLIST=$(ECO_NETLIST) SPEF_SLOW=$(ECO_FINAL)/6_eco_slow.spef \
+                   SPEF_TYP=$(ECO_FINAL)/6_eco.spef SPEF_FAST=$(ECO_FINAL)/6_eco_fast.spef
 
 .PHONY: eco-views eco-views-check eco-views-check-bad
 
 # $(call eco_corner_spef,CORNER): the parasitics of release 1.1 at that corner
-eco_corner_spef = $(ECO_LAYOUT)/6_eco$(if $(filter typ,$(1)),,_$(1)).spef
+eco_corner_spef = $(ECO_FINAL)/6_eco$(if $(filter typ,$(1)),,_$(1)).spef
 
 # ---------------------------------------------------------------- hand-off SDCs
 
@@ -40,7 +40,7 @@ $(ECO_HANDOFF_DIR)/%.sdc: $(ECO_OUT)/final.gds constraints/%.sdc constraints/rau
 define eco_abstract
 	@mkdir -p $(ECO_VIEW_DIR)
 	sed '/set_driving_cell/d' $(ECO_HANDOFF_DIR)/$(1).sdc > $(ECO_LAYOUT)/6_abstract_$(1)_$(2).sdc
-	ln -sf $(ECO_LAYOUT)/6_eco.odb $(ECO_LAYOUT)/6_abstract_$(1)_$(2).odb
+	ln -sf $(ECO_FINAL)/6_eco.odb $(ECO_LAYOUT)/6_abstract_$(1)_$(2).odb
 	ln -sf $(call eco_corner_spef,$(2)) $(ECO_LAYOUT)/6_abstract_$(1)_$(2).spef
 	rm -f $(ECO_LAYOUT)/$(TOP)_$(2).lib
 	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-generate_abstract ABSTRACT_SOURCE=6_abstract_$(1)_$(2) CORNERS=$(2) \
@@ -66,7 +66,7 @@ eco-views: $(ECO_OUT)/final.gds $(ECO_HANDOFF_SDCS) $(ECO_FUNC_LIBS) $(ECO_SHIFT
 	cp $(ECO_OUT)/final.gds $(ECO_VIEW_DIR)/$(TOP).gds
 	cp $(ECO_NETLIST) $(ECO_VIEW_DIR)/$(TOP).v
 	for corner in $(VIEW_CORNERS); do \
-	    spef=$(ECO_LAYOUT)/6_eco$$(test $$corner = typ || echo _$$corner).spef; \
+	    spef=$(ECO_FINAL)/6_eco$$(test $$corner = typ || echo _$$corner).spef; \
 	    cp $$spef $(ECO_VIEW_DIR)/$(TOP)_$$corner.spef || exit 1; \
 	done
 	for mode in $(MODES); do cp $(ECO_HANDOFF_DIR)/$$mode.sdc $(ECO_VIEW_DIR)/$(TOP)_$$mode.sdc; done
@@ -85,7 +85,7 @@ eco-views-check: eco-views
 	        --work $(ECO_VIEW_CHECK)/ports-$$mode --jobs $(THREADS) --report $(ECO_VIEW_CHECK)/ports-$$mode.rpt || status=1; \
 	done; \
 	for corner in slow fast; do \
-	    DEF=$(ECO_LAYOUT)/6_eco.def SPEF=$(ECO_LAYOUT)/6_eco_$$corner.spef CORNER=$$corner OUT=$(ECO_VIEW_CHECK)/clock_$$corner \
+	    DEF=$(ECO_FINAL)/6_eco.def SPEF=$(ECO_FINAL)/6_eco_$$corner.spef CORNER=$$corner OUT=$(ECO_VIEW_CHECK)/clock_$$corner \
 	        $(OPENROAD) scripts/clock_report.tcl > $(ECO_VIEW_CHECK)/clock_$$corner.log 2>&1 || status=1; \
 	    python3 scripts/clock_check.py $(ECO_VIEW_CHECK)/clock_$$corner --summary $(ECO_VIEW_CHECK)/clock_$$corner.rpt || status=1; \
 	done; \

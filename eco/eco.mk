@@ -234,11 +234,12 @@ eco-signoff: $(ECO_OUT)/final.gds
 # ---------------------------------------------------------------- frozen table
 
 # Generated from the two layouts and committed: the start is release 1.0's
-# routed DEF, and the exceptions are the removed gates and added registers.
+# routed DEF, and the exceptions are the removed gates, the added registers
+# and their leaf buffers, and the moved cells.
 ECO_FROZEN = signoff/$(TOP)-$(ECO_RELEASE).frozen.toml
 
 eco-frozen: $(ECO_OUT)/final.gds
 	python3 scripts/eco_frozen.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
-	    --start-path $(OUT_DIR)/final.def --out $(ECO_FROZEN)
+	    --start-path $(OUT_DIR)/final.def --clock-cells 'eco11_clkbuf_leaf_*' --out $(ECO_FROZEN)
 
 include eco/views.mk

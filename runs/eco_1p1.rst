@@ -270,6 +270,44 @@ the make rule to them. Meeting the bound would need the patch stage to
 place the count and the read multiplexer where release 1.0's cells leave
 room, before any round runs.
 
+3.6  Clock stage
+----------------
+
+The second sign-off run of the layout of section 3.4 passed slack in every
+mode and corner but failed the fanout limit at one pin
+(``signoff/excerpts/whole_run_1p1.txt``)::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_sequencer__00398_/X 36 (at most 8)
+
+The patch stage took the clock of the 32 count registers from the root
+net of the muted mask's gated tree, not from a leaf, so the root buffer
+drove its four branches and all 32 registers. The flow's own reports do
+not check fanout on clock nets, and the rounds' repairs leave clock nets
+alone, so nothing before sign-off saw it. Every leaf of that tree already
+drives six to eight registers.
+
+``flow/eco_clock.tcl`` (``make eco-clock``) mends it on the routed
+database. It locks every cell, splits the registers into four groups of
+eight by place, and gives each group a new leaf buffer (buf_4, as the
+tree's own leaves) at the group's centre. The root then drives eight pins.
+Hold repair added three buffers at gatherer endpoints that stood at
++0.028 ns, below its margin, and only the changed nets were routed again,
+with no violation or antenna fault. The flow's report before and after is
+given below.
+
+=================================  ==============  ==============
+Figure, slow corner unless named   Section 3.4     Clock stage
+=================================  ==============  ==============
+Setup, func and mbist (ns)         +0.099          +0.150
+Hold, func and mbist (ns)          +0.080          +0.141
+Hold, fast corner (ns)             +0.028          +0.031
+Root buffer's loads                36              8
+Cells added                        --              7
+=================================  ==============  ==============
+
+Setup improves because the count registers, at which the worst paths of
+the rounds ended, now take their clock one buffer later.
+
 4  Frozen figures
 =================
 

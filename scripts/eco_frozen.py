@@ -6,11 +6,12 @@
 
 """Writes the [frozen] table of a release made as an ECO: its start is the
 routed DEF of the release before, and its exceptions are the cells that the
-ECO removed (gates left without a load) and the registers that it added to
-the clock tree. Every other start cell must keep its place. Fill, decap and
+ECO removed (gates left without a load), and the registers and clock
+buffers that it added to the clock tree. Every other start cell must keep its place. Fill, decap and
 tap cells are placed again around new cells and are not listed."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -57,6 +58,8 @@ def main():
     parser.add_argument("start", help="routed DEF of the release before")
     parser.add_argument("final", help="routed DEF of the ECO")
     parser.add_argument("--start-path", required=True, help="the start DEF as the configuration names it")
+    parser.add_argument("--clock-cells", action="append", default=[],
+                        help="glob of clock buffers that the ECO adds to the tree")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -65,6 +68,10 @@ def main():
     removed = sorted(name for name, (master, place) in start.items()
                      if name not in final and not PHYSICAL.search(master) and not PHYSICAL.search(name))
     added = sorted(name for name, (master, place) in final.items() if name not in start and REGISTER.match(master))
+    buffers = sorted(name for name in final if name not in start
+                     and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.clock_cells))
+    if arguments.clock_cells and not buffers:
+        fail(f"no added cell matches {', '.join(arguments.clock_cells)}")
     moved = []
     farthest = 0
     for name, (master, place) in start.items():
@@ -74,6 +81,10 @@ def main():
             farthest = max(farthest, abs(x1 - x0) + abs(y1 - y0))
     moved.sort()
 
+    buffer_text = ""
+    if buffers:
+        buffer_text = (f"{len(buffers)} leaf buffers are added to that gate's tree so that its root drives "
+                       "no more pins than the fanout limit; ")
     moved_text = ""
     if moved:
         moved_text = (f"{len(moved)} start cells are moved, by at most {farthest / 1000:.2f} um, where the timing "
@@ -90,12 +101,13 @@ def main():
 [frozen]
 start  = "{arguments.start_path}"
 keep   = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "{len(removed)} start cells are removed because the patch left them without a load; {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; {moved_text}every other start cell keeps its place"
+reason = "{len(removed)} start cells are removed because the patch left them without a load; {len(added)} registers that the patch adds join the clock tree behind the clock gate of the registers beside them; {buffer_text}{moved_text}every other start cell keeps its place"
 except = [
-{quoted(removed + added + moved)}
+{quoted(removed + added + buffers + moved)}
 ]
 """)
-    print(f"eco_frozen.py: {len(removed)} removed, {len(added)} registers added, {len(moved)} moved "
+    print(f"eco_frozen.py: {len(removed)} removed, {len(added)} registers and {len(buffers)} clock buffers added, "
+          f"{len(moved)} moved "
           f"(at most {farthest / 1000:.2f} um), {len(final) - len(start)} components more")
 
 

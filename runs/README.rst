@@ -63,6 +63,10 @@ release            ECO       +0.170     0          +0.139     --        0      1
 1.1 new logic      ECO 1     failed     --         --         --        22     --         --
 1.1 buffered       patch     -5.759     --         -0.018     --        0      --         --
 1.1 buffered       ECO 1     +0.094     --         +0.001     --        0      --         --
+1.1 buffered       ECO 2     +0.099     --         +0.028     --        0      153,676    --
+1.1 held           patch     -5.759     --         -0.018     --        0      --         --
+1.1 held           ECO 1     -0.513     --         +0.031     --        0      --         --
+1.1 clock stage    final     +0.115     0          +0.031     --        0      153,683    3.10 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 The ``1.1`` rows are the functional ECO of release 1.1 on the layout of
@@ -71,7 +75,11 @@ extracted layout as the first timing ECO round reads it, and ``ECO n`` the
 layout after round n as the next round reads it, or ``failed`` with the
 router's violations where the round's routing did not end clean. These rows
 give func setup and hold at the slow and fast corners from the ECO's own
-view, and no global routing runs in them.
+view, and no global routing runs in them. ``1.1 held`` ran the same rounds
+with every cell of release 1.0 locked, and its second round was not
+finished. ``1.1 clock stage`` is the final layout of release 1.1, the
+buffered rounds followed by the clock stage, in the flow's report
+(setup at the slow corner, hold at the fast one).
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

@@ -371,10 +371,18 @@ REVISION, which release 1.0 answers with SLVERR and 0. Ports, pins, outline,
 clocks and port budgets are those of release 1.0.
 
 Release 1.1 is built as a functional ECO on the routed database of release
-1.0 and keeps its outline, pins and pin order. It is not yet handed off: its
-layout has not closed timing, and no sign-off run or hand-off view of it
-exists. The chip should keep the views of release 1.0 until the views of
-release 1.1 are written by ``make eco-views`` and read back by ``make
-eco-views-check``, which also give Liberty views of the shift mode for the
-chip's scan timing. The state of the ECO is recorded in the repository's
-run records and README.
+1.0 and keeps its outline, pins, pin order, ports and the place of every
+cell but the 123 that its timing rounds moved by up to 53 um. Its layout
+adds about 1,890 cells to release 1.0's and removes 488. The new count registers
+hang on four new leaf buffers of the muted mask's gated clock tree, and
+the insertion delay and port skew stay within the limits of section 2: the
+port-register skew of ``clk`` is 0.218 ns at the slow corner by the
+project's own measure (release 1.0: 0.236 ns). Full-load power is 136.4 mW against release 1.0's 136.3 mW, so
+the rail currents of section 6 stand.
+
+Release 1.1 is not yet signed off: its whole sign-off run had passed every
+item it reported but the mutant draw when this was written, with DRC and
+LVS still running. Its hand-off views, with Liberty views of the shift mode
+for the chip's scan timing, are written by ``make eco-views`` and passed
+``make eco-views-check``. Keep the views of release 1.0 until release 1.1
+has a verdict.

@@ -343,24 +343,30 @@ in ``signoff/pending``.
 5  Checks of the layout of release 1.1
 ======================================
 
-The project's own checks ran on the netlist of section 3.4.
+The project's own checks ran on the netlist of the clock stage (section
+3.6), the final layout of release 1.1.
 
 =============================================  ===============================================
 Check                                          Result
 =============================================  ===============================================
-Equivalence with the patched RTL               proven, ``make eco-equiv``, 4 minutes
-(``make eco-equiv``)
+Equivalence with the patched RTL               proven, ``make eco-equiv``, scan_en held at 0,
+                                               18 macros compared at their pins
 Scan shift through every chain                 pass, 17 chains, chain 3 at 1,851 flops
 Reset from an all-X start                      pass, no control output unknown
 Memory BIST from the TAP                       pass on 18 macros
+Broken inputs (``make eco-gate-bad``)          all five rejected: two chain links swapped, a
+                                               link cut, a bypassed chain, a flop without
+                                               reset, a stuck SRAM data bit
+Power, enable duty, IR drop, clocks            pass, ``make eco-power`` (Rauma-SRC Power,
+                                               IR Drop and Clock Figures, section 8)
+Hand-off views and their checks                pass, ``make eco-views``, ``make
+                                               eco-views-check`` and ``make
+                                               eco-views-check-bad`` (``runs/views.rst``,
+                                               section 5)
 =============================================  ===============================================
 
-Not run on release 1.1: ``make eco-power`` (power, enable duty and IR drop
-of the three workloads), ``make eco-views`` and its checks (hand-off views,
-with the shift-mode Liberty views), the broken inputs of ``make
-eco-gate-bad`` on this netlist (the cut scan link was rejected on the patch
-stage's netlist, section 3.3), and ``make eco-signoff`` as one call, whose
-parts were run one by one.
+``make eco-signoff`` was not run as one call: its parts were run one by
+one, and the whole sign-off run of section 6 on its own.
 
 6  Sign-off run
 ===============

@@ -304,11 +304,13 @@ views-check-bad: views
 
 # The layout is rebuilt to its hand-off state first, and the project's own
 # checks run even where an earlier one fails, so that one call gives every
-# verdict. SIGNOFF_ARGS can add --record.
+# verdict. The mutant proofs take about ten minutes on four threads.
+# SIGNOFF_ARGS can add --record.
 signoff: $(OUT_DIR)/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory gate || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	$(MAKE) --no-print-directory -C formal mutants THREADS=$(THREADS) || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -69,7 +69,7 @@ PLATFORM    = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LEFS   = $(PLATFORM)/lef/sg13g2_stdcell.lef \
               $(foreach size,1024x64 256x64 64x64,$(SRAM_LEF)/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-.PHONY: eco-patch eco-function eco-layout eco-gds eco-frozen
+.PHONY: eco-patch eco-function eco-layout eco-gds eco-frozen eco-picture
 
 $(ECO_RESULTS)/6_eco.v: $(ECO_RESULTS)/6_eco.odb ;
 
@@ -228,6 +228,7 @@ eco-signoff: $(ECO_OUT)/final.gds
 	$(MAKE) --no-print-directory eco-saturation || status=1; \
 	$(MAKE) --no-print-directory eco-gate || status=1; \
 	$(MAKE) --no-print-directory eco-power || status=1; \
+	$(MAKE) --no-print-directory -C formal mutants-1.1 THREADS=$(THREADS) || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff || status=1; \
 	exit $$status
 
@@ -241,5 +242,20 @@ ECO_FROZEN = signoff/$(TOP)-$(ECO_RELEASE).frozen.toml
 eco-frozen: $(ECO_OUT)/final.gds
 	python3 scripts/eco_frozen.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
 	    --start-path $(OUT_DIR)/final.def --clock-cells 'eco11_clkbuf_leaf_*' --out $(ECO_FROZEN)
+
+# ---------------------------------------------------------------- picture
+
+# Committed: the added cells in green and the moved start cells in yellow,
+# over the ECO's routed DEF with the routing and the other cells hidden
+ECO_PICTURE = $(ECO_BUILD)/picture
+
+eco-picture: $(ECO_OUT)/final.gds
+	mkdir -p $(ECO_PICTURE)
+	python3 scripts/eco_changes.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
+	    --added $(ECO_PICTURE)/added.txt --moved $(ECO_PICTURE)/moved.txt
+	DEF=$(abspath $(ECO_OUT))/final.def PNG=$(abspath $(ECO_PICTURE))/changes.png \
+	    ADDED=$(abspath $(ECO_PICTURE))/added.txt MOVED=$(abspath $(ECO_PICTURE))/moved.txt \
+	    $(PICTURE) -gui flow/picture_eco.tcl > $(ECO_PICTURE)/picture.log 2>&1
+	convert $(ECO_PICTURE)/changes.png -resize 960x -colors 64 doc/images/layout_1p1.png
 
 include eco/views.mk

@@ -373,16 +373,19 @@ clocks and port budgets are those of release 1.0.
 Release 1.1 is built as a functional ECO on the routed database of release
 1.0 and keeps its outline, pins, pin order, ports and the place of every
 cell but the 123 that its timing rounds moved by up to 53 um. Its layout
-adds about 1,890 cells to release 1.0's and removes 488. The new count registers
+adds 1,888 cells to release 1.0's and removes 488. The new count registers
 hang on four new leaf buffers of the muted mask's gated clock tree, and
 the insertion delay and port skew stay within the limits of section 2: the
 port-register skew of ``clk`` is 0.218 ns at the slow corner by the
 project's own measure (release 1.0: 0.236 ns). Full-load power is 136.4 mW against release 1.0's 136.3 mW, so
 the rail currents of section 6 stand.
 
-Release 1.1 is not yet signed off: its whole sign-off run had passed every
-item it reported but the mutant draw when this was written, with DRC and
-LVS still running. Its hand-off views, with Liberty views of the shift mode
-for the chip's scan timing, are written by ``make eco-views`` and passed
-``make eco-views-check``. Keep the views of release 1.0 until release 1.1
-has a verdict.
+Release 1.1 is not signed off. Its whole sign-off run passed every check
+but the mutant draw, open as in release 1.0, and the ECO's own bounds on
+the cells added and moved. Setup slack is +0.250 ns and hold slack +0.029
+ns in every mode and corner, the port-register skew of ``clk`` is 0.127 ns
+by sign-off's measure, and DRC, LVS and antenna are clean (Release 1.1:
+Functional ECO Record, section 6). Its hand-off views, with Liberty views of the shift
+mode for the chip's scan timing, are written by ``make eco-views`` and
+passed ``make eco-views-check``. They replace release 1.0's views, and the
+pins and outline do not change.

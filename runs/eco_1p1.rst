@@ -311,34 +311,43 @@ the rounds ended, now take their clock one buffer later.
 4  Frozen figures
 =================
 
-Against release 1.0's routed DEF, counted by ``scripts/eco_frozen.py`` on
-the two DEFs (fill, decap and tap cells left out), the ECO of section 3.4
-gives the figures below, with the bounds that the sign-off configuration
-set on them after the first patch stage and before any layout of release
-1.1 was judged.
+Sign-off counted the figures below against release 1.0's routed DEF in the
+whole run of section 6, on the layout of the clock stage (section 3.6). The
+bounds were set in the sign-off configuration after the first patch stage
+and before any layout of release 1.1 was judged. ``scripts/eco_frozen.py``
+gives the same counts from the two DEFs, with fill, decap and tap cells left
+out.
 
 =============================  ==========  ==========
 Figure                         Measured    Bound
 =============================  ==========  ==========
-Cells added                    1,881       1,200
+Cells added                    1,888       1,200
 Cells removed                  488         700
 Cells resized                  87          400
 Cells moved                    123         0
+Nets rerouted                  7,329       12,000
 =============================  ==========  ==========
 
 The outline, the pins, their order and the ports are those of release 1.0.
 The cells added are the patch's 646, the 508 buffers beside release 1.0's
-drivers, 165 of the repair of the new logic and 562 of the timing rounds.
-The 123 moved cells of release 1.0 were moved by the rounds' repairs: 107 by
-5 um or less, where the repair made room for a buffer or a larger driver,
-and four by 32 to 53 um, three of them resized by the same repair
+drivers, 165 of the repair of the new logic, 562 of the timing rounds and
+the clock stage's seven (four leaf buffers and three hold buffers). The 123
+moved cells of release 1.0 were moved by the rounds' repairs: 107 by 5 um
+or less, where the repair made room for a buffer or a larger driver, and
+four by 32 to 53 um, three of them resized by the same repair
 (``tree_buffer_4125``, 52.9 um, ``load_slew10834``, 48.3 um,
 ``u_sequencer._23124_``, 38.2 um, and ``u_sequencer.frame_cycle[4]``, 32.3
-um). The repair of the new logic in the patch stage holds every release
-cell in place, but the rounds use release 1.0's repair, which does not.
-The frozen table lists the removed, added and moved cells as exceptions
-with this reason, and the two bounds that the figures exceed stand as misses
-in ``signoff/pending``.
+um). The patch stage and the clock stage hold every release cell in place,
+but the rounds use release 1.0's repair, which does not. The frozen table
+lists the removed and moved cells, the new registers and the four leaf
+buffers as exceptions with this reason, and the two bounds that the figures
+exceed stand as misses in ``signoff/pending``.
+
+``make eco-picture`` draws the added cells in green and the moved cells in
+yellow over the final layout (``doc/images/layout_1p1.png``). The patch's
+logic and 271 of the 508 buffers beside release 1.0's drivers sit in the
+west column beside the sequencer, and 188 of the others lie beside lane
+drivers along the kernel wall.
 
 5  Checks of the layout of release 1.1
 ======================================
@@ -372,13 +381,51 @@ one, and the whole sign-off run of section 6 on its own.
 ===============
 
 The whole run ``signoff run signoff/rauma_src-1.1.toml --record --out
-build/eco/signoff`` was started on the layout of section 3.4 at 04:34 UTC.
-When this record was written, 63 minutes in, it had reported size, bench,
-structure, coverage, equivalence with the synthesized patched
-netlist, crossings, placement, gate-level simulation on both netlists,
-the frozen table, power, antenna and the supply grid, all passed, and the mutant draw open
-as listed (``signoff/excerpts/whole_run_1p1.txt``). The frozen check passed
-with 611 placement exceptions (the removed and moved cells) and 32 clock
-tree exceptions (the new registers). Timing, electrical limits, clocks,
-the RTL comparison, IR drop, DRC and LVS had not been reported yet,
-so no verdict of release 1.1 is given here.
+build/eco/signoff`` was made on the layout of the clock stage at commit
+``d94d44e``, from 15:27 to 17:10 UTC (6,160 s), and ended::
+
+    SIGNOFF OPEN rauma_src-1.1 (not signed off): 28 passed; open: mutants, goals;
+    not applicable: rebuilt, levels, faults, record
+
+Every check passed but the mutant draw and two of the ECO's goals, the
+cells added and the cells moved of section 4, all three listed in
+``signoff/pending``. Two earlier runs of the same configuration gave no
+verdict: one on the layout of section 3.4 found the fanout miss that
+section 3.6 mends, and one on the final layout was stopped with the
+machine's processes during DRC. The printed lines are in
+``signoff/excerpts/whole_run_1p1.txt`` and the recorded figures in
+``runs/signoff.csv``. The run's figures are compared below with those of
+release 1.0's whole run (``runs/signoff.rst``).
+
+==================================  ===========================  ===========================
+Figure                              Release 1.0                  Release 1.1
+==================================  ===========================  ===========================
+Setup slack, worst mode and corner  +0.246 ns (func, slow)       +0.250 ns (func and mbist,
+                                                                 slow)
+Setup slack, shift, slow            not in the record            +1.638 ns
+Hold slack, worst mode and corner   +0.029 ns (func, fast)       +0.029 ns (every mode, fast)
+Hold slack, slow corner             not in the record            +0.136 ns
+Port-register skew, clk_core        0.142 ns (slow)              0.127 ns (slow), against
+                                                                 0.5 ns
+Clock slew, worst                   not in the record            139 ps (typical), against
+                                                                 150 ps
+Electrical limits                   28 of 28 items pass          28 of 28 items pass, root
+                                                                 buffer at fanout 8 of 8
+Static IR drop, VDD                 0.26 % (3.15 mV)             0.26 % (3.15 mV)
+Power, workload run                 65.79 mW                     65.92 mW
+Router and DRC violations           0, 0                         0, 0
+LVS                                 pass, SRAMs as black boxes   pass, SRAMs as black boxes
+Antenna                             pass                         pass
+Lines, branches covered             98.9 %, 98.6 %               98.94 %, 98.64 %
+Mutants caught, all modules         25 of 30 (26 needed)         25 of 30 (26 needed)
+Frozen table                        not applicable               7 of 7 items pass
+Goals                               4 of 4 pass                  7 of 9 pass
+==================================  ===========================  ===========================
+
+The worst setup path of release 1.1 is the ripple carry of MUTED_FRAMES
+(``u_sequencer.muted_frames[8]`` to ``muted_frames[31]``), and the worst
+hold path is release 1.0's, the sample macro's write data in lane 1. The
+run's notes are those of release 1.0's run: the SRAM macros are black boxes
+to DRC and LVS, the kit's extra DRC rules and density were not run, the
+RTL comparison rests on 20,000 random cycles for 943 of 94,316 compare
+points, and ``rst_n`` is a crossing listed with a reason, not verified.

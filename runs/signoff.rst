@@ -154,3 +154,13 @@ through routing, GDS and the ECO, the clock gating check, ``signoff run
 --early``, the floorplan check, equivalence, the gate-level checks and the
 routed gate, each with its bad input rejected. The error lines in its log
 come from the bad inputs, which must fail.
+
+Release 1.1
+-----------
+
+The whole run of the configuration ``signoff/rauma_src-1.1.toml`` on the
+final layout of release 1.1 ended ``SIGNOFF OPEN rauma_src-1.1 (not signed
+off): 28 passed; open: mutants, goals``, with setup slack +0.250 ns, hold
+slack +0.029 ns and DRC and LVS clean. Its figures stand in
+``signoff.csv`` under ``rauma_src-1.1``, beside release 1.0's, and the
+record is ``eco_1p1.rst``, section 6.

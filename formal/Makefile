@@ -45,8 +45,8 @@ $(BUILD)/%.log: $(BUILD)/%
 # Mutant proofs, one thread each. Every proof and planted mutant must end
 # as expected, or the target fails. mutants-1.1 runs the same proofs on
 # release 1.1's patched RTL, which make eco-src writes. mutants-open holds
-# the two-copy sequencer proofs of the staged target, which have not ended
-# within LIMIT and fail until they do.
+# the whole-sequencer relation of the staged target, which has not ended
+# within LIMIT and fails until it does.
 mutants:
 	RTL=$(abspath $(RTL)) BUILD=$(abspath $(BUILD)) JOBS=$(THREADS) LIMIT=1200 ./mutants/proofs.sh held
 

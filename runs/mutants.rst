@@ -476,3 +476,174 @@ The figures after this attempt are those of section 5: the draw catches
 number 3 is neither caught nor proven. Its staging and target reads parts
 now stand, and the pipeline part is the proof still missing. The sign-off
 draw was not run again, and the item stays open in ``signoff/pending``.
+
+7  Seventh attempt: the advance stage's write-back
+==================================================
+
+Survivor 3 was taken up again on the RTL of commit ``d94d44e``, with no
+change of the RTL, the mutation, the draw or the bench. The aim was the
+invariant that section 6.2 placed between the advance stage and the state
+SRAM writes, which the pipeline part's induction step was thought to lack.
+
+7.1  Method
+-----------
+
+The clock of the proofs is a free input, so it can stand still for any
+number of steps, and an induction over four steps adds little over one
+clock edge. The induction step was therefore split by register on the
+pipeline part's AIG (9,783 latches, 105,616 AND gates). For each group of
+compared registers, and for each stage of the pipeline data, the model was
+unrolled by one step with every assertion held in the first step and that
+group's compare claimed to fail in the second, and the clauses were solved
+with yices. Most of these checks ran on a copy in which the mutant's logic
+reads the original copy's value of each register compared in every cycle.
+That copy behaves as the model in every step where the relation holds, so
+it has the same counterexamples to induction. Three of the checks were
+repeated on the model itself with the same outcome.
+
+The outcomes of the split are listed below.
+
+=============================================  ===============================
+Check                                          Outcome
+=============================================  ===============================
+116 groups of registers compared in every      no counterexample, 3 to 7 s
+cycle, the state SRAMs' signatures included    each
+Observed outputs, descriptor and window        no counterexample, 4 to 9 s
+payloads
+Pipeline data of the state to advance stages   no counterexample, 4 to 5 s
+and of the scale, span, offset and             each
+descriptor stages
+Assertions of both copies                      no counterexample
+Pipeline data of the product stage             not solved in 300 s
+=============================================  ===============================
+
+7.2  Cause and fix
+------------------
+
+No invariant is missing. The relation and the assertion that a state SRAM
+write has its entry in the advance stage hold over one clock edge, and the
+write-back data give no counterexample. The one check that did not end is
+the product stage, whose registers load ``span_frac[7:0] * span_dx`` and
+``span_frac[15:8] * span_dx``. There the two copies' products must be
+shown equal for equal operands, which a solver cannot do in reasonable
+time for two copies of a multiplier (Formal models datasheet, section
+6.2).
+
+The counterexamples of section 6.2 came from models reduced by ABC's
+``scorr``. One such counterexample at depth 1, on the reduced model of
+7,609 latches, was carried back to the full model with its latches and
+inputs fixed, and the check was unsatisfiable, so it is not a
+counterexample of the model itself. Those of section 6.2 were not read
+out again, and are taken to be of the same kind.
+
+``formal/mutants/pipeline_relation.same`` now gives the two products of
+both copies as equal for equal ``span_frac`` and ``span_dx``. The RTL
+computes them inside the product stage's register process, without a named
+wire, so the wrapper repeats the two products with the same operands and
+widths, and synthesis merges each with the sequencer's multiplier. The
+model then holds 4 multipliers instead of 8. Were the merge lost, the
+assumption would bind only the wrapper's own products, which nothing
+reads, so it could only leave the proof undecided. The assumption holds
+for any function, and no assumption on the design's state was added.
+These lines are from the induction step on the committed RTL::
+
+    Frame    0 : PI =14102. PO =    1. AIG =52489. ... Time =     0.23 sec
+    Frame    1 : PI =14102. PO = 9785. AIG =80727. ... Time =    80.34 sec
+    Networks are equivalent.  Time =    80.54 sec
+    pipeline_target_stated: proven equal, 104 s
+    pipeline_read_early: difference found as planted, 27 s
+
+Both runs moved from ``make -C formal mutants-open`` to the held set of
+``formal/mutants/proofs.sh``, so ``make -C formal mutants`` and
+``make -C formal mutants-1.1`` run them. The open set keeps the
+whole-sequencer relation of section 5.2 and its planted mutant.
+
+7.3  Runs
+---------
+
+Every run of this attempt is listed below, with its time and outcome. The
+runs before the fix are on the unchanged pipeline model.
+
+=================================================  ========  =========================================
+Run                                                Time      Outcome
+=================================================  ========  =========================================
+``invariants.sh``, limit 300 s                     300 s     bounded check passes in 22 s, induction
+                                                             undecided at the limit
+ABC ``ind -F 1``                                   1 s       undecided at once. Its counterexample
+                                                             breaks an assumption when replayed on
+                                                             the model, and was not used
+``sby`` k-induction, yices, depth 2                17 min    no verdict, stopped
+ABC ``scorr``, then one step with yices            81 s      counterexample on the reduced model,
+                                                             not one of the full model (section 7.2)
+One step, full model, yices                        600 s     not solved, stopped
+One step, reduced copy of section 7.1, yices       600 s     not solved, stopped
+ABC ``ind -F 4`` on that copy                      1,200 s   undecided at the limit
+Split checks of section 7.1                        3 to      all without counterexample but the
+                                                   300 s     product stage, not solved in 300 s
+``pipeline_target_stated`` with the products       110 s     proven, in the second frame
+given as equal
+``pipeline_read_early`` with the same              26 s      fails at step 9, as planted
+``make -C formal mutants``, three threads          704 s     all 21 as expected
+``make -C formal mutants-1.1``, three threads      711 s     all 21 as expected
+``make -C formal mutants-open``, two threads       1,201 s   fails. ``sequencer_target_stated`` is
+                                                             undecided at 1,200 s, and its planted
+                                                             mutant fails at step 8 in 78 s
+=================================================  ========  =========================================
+
+The held runs and their times are given below, on the committed RTL and on
+release 1.1's patched RTL in ``build/eco/src/rtl``.
+
+========================  ==================================  =======  ===========
+Run                       Result                              RTL      Release 1.1
+========================  ==================================  =======  ===========
+staging_target_stated     proven                              386 s    453 s
+pipeline_target_stated    proven                              104 s    155 s
+pipeline_read_early       fails at step 9, as planted         27 s     29 s
+sequencer_target_reads    proven                              5 s      6 s
+sequencer_writes_open     fails at step 70, as planted        21 s     22 s
+sequencer_bubble_reads    fails at step 26, as it must        13 s     11 s
+staging_test_mode         differs at step 6, as it must       38 s     35 s
+staging_target_open       fails at step 8, as planted         43 s     41 s
+front_descriptor_stated   proven                              4 s      5 s
+fetch_window_stated       proven                              255 s    236 s
+front_write_valid         proven                              328 s    300 s
+lane_gate_stated          proven                              190 s    210 s
+fetch_span_mask           proven                              214 s    194 s
+sync_second_stage         proven                              28 s     24 s
+Other planted mutants     as planted                          3 to     4 to
+(7 runs)                                                      258 s    230 s
+All 21 runs of the set    as expected                         704 s    711 s
+========================  ==================================  =======  ===========
+
+A later run of ``make -C formal mutants`` on four threads, in
+``build/formal/integration``, ended with all 21 as expected in 509 s,
+with ``pipeline_target_stated`` proven in 104 s and ``pipeline_read_early``
+failing as planted in 23 s.
+
+7.4  Results
+------------
+
+The figures before and after this attempt are given here.
+
+=====================================  ==================  ==================
+Item                                   Section 6           This attempt
+=====================================  ==================  ==================
+Caught by the bench, all modules       25 of 30            25 of 30
+Proven to change no output             4 (1, 2, 16, 29)    4 (1, 2, 16, 29)
+Proven in functional mode only         none                1 (3)
+Neither caught nor proven              1 (3)               none in functional
+                                                           mode, 3 in test
+                                                           mode
+=====================================  ==================  ==================
+
+Number 3 now rests on the staging, target reads, pipeline and receiver
+parts of the Formal models datasheet, section 6.5, all of which are proven
+and each of which fails on its planted mutant. Test mode is still covered
+by no proof or test, and no test mode run of the sequencer was made. The
+whole-sequencer relation was run again unchanged and is still undecided.
+The products were not given as equal there, which may help its induction
+step as it did the pipeline part's. The split checks of section 7.1 were
+run outside the proof scripts and are not part of ``make -C formal``. The
+sign-off draw was not run again, so its figure of 25 caught stands. Since
+number 3 is not proven in test mode, the row in ``signoff/pending`` stays a
+plain miss, not a fault of the command.

@@ -190,6 +190,17 @@ module pipeline_relation (
     assign pipeline = {stage_state, stage_step, stage_ratio, stage_advance, stage_scale,
                        stage_span, stage_product, stage_offset, stage_descriptor};
 
+    // ------------------------------------------------------------ kernel offset products
+
+    // The RTL has no named wire for these products. The two multipliers
+    // below repeat the sequencer's own, which synthesis merges with them,
+    // so that pipeline_relation.same can name the products.
+    (* keep *) logic [26:0] product_low_next;
+    (* keep *) logic [26:0] product_high_next;
+
+    assign product_low_next  = u_sequencer.span_frac[7:0] * u_sequencer.span_dx;
+    assign product_high_next = u_sequencer.span_frac[15:8] * u_sequencer.span_dx;
+
     // ------------------------------------------------------------ write-back
 
     always @*

@@ -9,10 +9,10 @@
 # Each survivor of the mutant draw is proven to change no output, and a
 # planted mutant at the same place that does change one must be found by
 # the same proof. Any other verdict, a time-out or an error fails. The
-# held set is the proofs that stand. The open set is the sequencer parts
-# of the staged target proof, whose induction steps have not ended within
-# their time limits. The mutants are made from the RTL folder in
-# RTL, rtl/ by default, and an edit that no longer matches its file fails.
+# held set is the proofs that stand. The open set is the whole-sequencer
+# relation of the staged target, whose induction step has not ended within
+# its time limit. The mutants are made from the RTL folder in RTL, rtl/ by
+# default, and an edit that no longer matches its file fails.
 
 set -u
 set_name=${1:-held}
@@ -71,12 +71,12 @@ start() {
 }
 
 if [ "$set_name" = open ]; then
-    start ./invariants.sh pipeline_target_stated  pipeline_relation  377 settled rauma_sequencer.sv   ""              pass staging_connect.ys
-    PLANT_DEPTH=30 start ./invariants.sh pipeline_read_early pipeline_relation 377 "settled both" rauma_sequencer.sv "$read_early" fail staging_connect.ys
     start ./invariants.sh sequencer_target_stated sequencer_relation 271 settled rauma_seq_staging.sv "$target_clock" pass sequencer_connect.ys
     start ./invariants.sh sequencer_target_open   sequencer_relation 271 settled rauma_seq_staging.sv "$target_open"  fail sequencer_connect.ys
 else
     start ./invariants.sh staging_target_stated   staging_relation   48  settled          rauma_seq_staging.sv "$target_clock" pass
+    start ./invariants.sh pipeline_target_stated  pipeline_relation  377 settled          rauma_sequencer.sv   ""              pass staging_connect.ys
+    PLANT_DEPTH=30 start ./invariants.sh pipeline_read_early pipeline_relation 377 "settled both" rauma_sequencer.sv "$read_early" fail staging_connect.ys
     start ./prove.sh      front_write_valid       lane_front_wrapper 850 464 rauma_lane_front.sv "$write_valid"  pass
     start ./invariants.sh lane_gate_stated        lane_relation      387 free             rauma_lane.sv        "$gate_open"    pass lane_connect.ys
     start ./invariants.sh fetch_window_stated     fetch_relation     502 equal_start      rauma_fetch.sv       ""              pass

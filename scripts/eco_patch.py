@@ -681,7 +681,9 @@ def main():
             count["reused"] += 1
             layout_net = reuse[net]
             base = root(layout, layout_net)
-            nets = sorted(set([layout_net] + copies[base]), key=lambda other: other != layout_net)
+            # By name after the matched net, so that the patch does not
+            # depend on the order of Python's string hashes
+            nets = sorted(set([layout_net] + copies[base]), key=lambda other: (other != layout_net, other))
             reference = ("old", nets[:400])
             built[net] = reference
             return reference

@@ -223,7 +223,7 @@ eco-power-figures: $(ECO_OUT)/final.gds
 
 # The layout of release 1.1 from release 1.0's database, the project's own
 # checks, and the whole sign-off run of the 1.1 configuration
-eco-signoff: $(ECO_OUT)/final.gds
+eco-signoff: $(ECO_OUT)/final.gds $(OUT_DIR)/final.gds
 	status=0; \
 	$(MAKE) --no-print-directory eco-saturation || status=1; \
 	$(MAKE) --no-print-directory eco-gate || status=1; \
@@ -239,7 +239,7 @@ eco-signoff: $(ECO_OUT)/final.gds
 # and their leaf buffers, and the moved cells.
 ECO_FROZEN = signoff/$(TOP)-$(ECO_RELEASE).frozen.toml
 
-eco-frozen: $(ECO_OUT)/final.gds
+eco-frozen: $(ECO_OUT)/final.gds $(OUT_DIR)/final.gds
 	python3 scripts/eco_frozen.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
 	    --start-path $(OUT_DIR)/final.def --clock-cells 'eco11_clkbuf_leaf_*' --out $(ECO_FROZEN)
 
@@ -249,7 +249,7 @@ eco-frozen: $(ECO_OUT)/final.gds
 # over the ECO's routed DEF with the routing and the other cells hidden
 ECO_PICTURE = $(ECO_BUILD)/picture
 
-eco-picture: $(ECO_OUT)/final.gds
+eco-picture: $(ECO_OUT)/final.gds $(OUT_DIR)/final.gds
 	mkdir -p $(ECO_PICTURE)
 	python3 scripts/eco_changes.py $(OUT_DIR)/final.def $(ECO_OUT)/final.def \
 	    --added $(ECO_PICTURE)/added.txt --moved $(ECO_PICTURE)/moved.txt

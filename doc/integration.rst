@@ -387,5 +387,7 @@ ns in every mode and corner, the port-register skew of ``clk`` is 0.127 ns
 by sign-off's measure, and DRC, LVS and antenna are clean (Release 1.1:
 Functional ECO Record, section 6). Its hand-off views, with Liberty views of the shift
 mode for the chip's scan timing, are written by ``make eco-views`` and
-passed ``make eco-views-check``. They replace release 1.0's views, and the
-pins and outline do not change.
+passed ``make eco-views-check``. That layout does not rebuild exactly from
+the repository, and the layout that the committed flow gives has not been
+signed off yet, so keep release 1.0's views until release 1.1 is released.
+The pins and outline do not change.

@@ -67,6 +67,10 @@ release            ECO       +0.170     0          +0.139     --        0      1
 1.1 held           patch     -5.759     --         -0.018     --        0      --         --
 1.1 held           ECO 1     -0.513     --         +0.031     --        0      --         --
 1.1 clock stage    final     +0.115     0          +0.031     --        0      153,683    3.10 mm2
+1.1 rebuilt        patch     -4.863     --         -0.036     --        0      --         --
+1.1 rebuilt        ECO 1     +0.232     --         +0.021     --        0      --         --
+1.1 rebuilt        ECO 3     +0.217     --         +0.031     --        0      --         --
+1.1 rebuilt        final     +0.313     0          +0.031     --        0      153,721    3.10 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 The ``1.1`` rows are the functional ECO of release 1.1 on the layout of
@@ -77,9 +81,12 @@ router's violations where the round's routing did not end clean. These rows
 give func setup and hold at the slow and fast corners from the ECO's own
 view, and no global routing runs in them. ``1.1 held`` ran the same rounds
 with every cell of release 1.0 locked, and its second round was not
-finished. ``1.1 clock stage`` is the final layout of release 1.1, the
+finished. ``1.1 clock stage`` is the signed-off layout of release 1.1, the
 buffered rounds followed by the clock stage, in the flow's report
-(setup at the slow corner, hold at the fast one).
+(setup at the slow corner, hold at the fast one). ``1.1 rebuilt`` is the
+same flow in a clean clone of commit ``d3ff6b1``, whose patch no longer
+depends on the string hash order, and it has not been signed off (record
+``eco_1p1.rst``, section 7).
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

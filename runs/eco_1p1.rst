@@ -429,3 +429,62 @@ run's notes are those of release 1.0's run: the SRAM macros are black boxes
 to DRC and LVS, the kit's extra DRC rules and density were not run, the
 RTL comparison rests on 20,000 random cycles for 943 of 94,316 compare
 points, and ``rst_n`` is a crossing listed with a reason, not verified.
+
+7  Rebuild from a clean clone
+=============================
+
+``make eco-signoff`` was started in a clean clone of commit ``abb481e``
+with an empty build folder, to show that the layout of sections 3 to 6
+rebuilds from the committed files. Release 1.0's part rebuilt exactly: the
+routed netlist of its ECO and the synthesized netlist of the patched RTL
+were identical to those of the working build. The patch did not. The two
+patch scripts differed in the order of the routed nets that each new pin
+may take its function from::
+
+    eco_connect {u_sequencer.muted_frames[0]$_DFFE_PN0P_} CLK old {u_sequencer._00398_ clknet_2_3__f_... clknet_leaf_7_...}
+    eco_connect {u_sequencer.muted_frames[0]$_DFFE_PN0P_} CLK old {u_sequencer._00398_ clknet_leaf_4_... clknet_2_2__f_...}
+
+``scripts/eco_patch.py`` listed those nets in the order of a Python set,
+which follows the string hash seed of each run, and cut the list at 400
+nets. The patch stage takes the nearest of the listed nets and the first
+of equal ones, so the rebuilt patch joined other nets and placed 379 of the
+new cells elsewhere. The list is now sorted by name after the matched net
+(commit ``d3ff6b1``), and two runs with hash seeds 1 and 2 wrote identical
+patch scripts. The same rebuild showed that ``make eco-frozen`` and ``make
+eco-signoff`` need release 1.0's routed DEF, which no rule built, and
+that three ECO targets started at once race on the shared stamps. The DEF
+is now a prerequisite (commit ``226a91c``). The ECO targets must be run one
+at a time.
+
+The layout signed off in section 6 came from a patch script in one hash
+order, so no commit rebuilds it exactly. The layout that the committed
+flow now gives was built in the clean clone at commit ``d3ff6b1`` by
+``make eco-gds`` from the patch stage on, in 3,273 s on eight threads.
+Its figures are compared below with those of the signed-off layout.
+
+=================================  ==============  ==============
+Figure                             Section 6       Rebuilt
+=================================  ==============  ==============
+Patch stage setup, slow (ns)       -5.759          -4.863
+ECO rounds, the last unchanged     3               4
+Setup, func, slow (ns)             +0.150          +0.313
+Setup, mbist, slow (ns)            +0.150          +0.217
+Setup, shift, slow (ns)            +1.565          +1.616
+Hold, slow (ns)                    +0.141          +0.141
+Hold, fast (ns)                    +0.031          +0.031
+Cells                              153,683         153,721
+Cells added                        1,888           1,926
+Cells removed                      488             488
+Cells moved                        123             124, by up to
+                                                   48.7 um
+=================================  ==============  ==============
+
+The figures of the first column are the clock stage's own report (section
+3.6) and the frozen counts (section 4), and those of the second come from
+the same scripts in the clean clone. On the rebuilt layout ``make
+eco-equiv`` proved the netlist equivalent to the patched RTL (232 s) and
+``make eco-gate`` passed scan shift through every chain (chain 3 at 1,851
+flops), reset from X and memory BIST. Its power, its hand-off views and
+its whole sign-off run were not made, so the rebuilt layout is not signed
+off, and the bounds on cells added and moved would be missed as in section
+6.

@@ -35,7 +35,8 @@ all: place
 
 # Each stamp holds the hashes of a stage's inputs and of the stamp before
 # it. It is rewritten only when that content changes, so a stage runs
-# again exactly when something it reads has changed.
+# again exactly when something it reads has changed. Paths are written
+# relative to the checkout, so that a build folder serves any clone.
 SYNTH_INPUTS     = $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk constraints/rauma_src.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.sha flow/config.mk flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
@@ -50,7 +51,7 @@ ECO_INPUTS       = $(STAMP_DIR)/gds.sha flow/eco.tcl flow/eco_mend.tcl flow/extr
 
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 

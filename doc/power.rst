@@ -326,9 +326,9 @@ current of each tap.
 8  Release 1.1
 ==============
 
-``make eco-power`` measured the final layout of release 1.1 (commit
-``4fbb030``: the patch stage, the timing rounds and the clock stage) with
-the patched bench. The method, limits and checks are those of sections 1
+``make eco-power`` measured the layout of release 1.1 (built in a clean
+clone of commit ``d3ff6b1``: the patch stage, the timing rounds and the
+clock stage) with the patched bench, in 2,718 s. The method, limits and checks are those of sections 1
 to 6, and every check passed. The figures are given below beside those of
 release 1.0.
 
@@ -336,13 +336,13 @@ release 1.0.
 Figure                                      Release 1.0     Release 1.1     Limit
 ==========================================  ==============  ==============  ========
 Full-load power, cells and SRAMs (mW)       136.3           136.4           --
-Idle cell power, of full load               13.9 %          13.96 %         15 %
+Idle cell power, of full load               13.9 %          13.97 %         15 %
 Partial-load cell power, of full load       20.3 %          20.40 %         25 %
 Mean SRAM enable duty, partial load         3.06 %          3.06 %          6 %
 SRAM enables at idle outside host access    none            none            none
 Static IR drop at full load, VDD            0.56 %          0.56 %          1.6 %
 Static IR drop at 1.25 x full load, VDD     0.69 %          0.69 %          2 %
-Port-register skew, ``clk_core``, slow      0.236 ns        0.218 ns        0.5 ns
+Port-register skew, ``clk_core``, slow      0.236 ns        0.222 ns        0.5 ns
 ==========================================  ==============  ==============  ========
 
 The 32 count registers and their clock buffers add about 0.1 mW at full

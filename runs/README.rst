@@ -83,10 +83,11 @@ view, and no global routing runs in them. ``1.1 held`` ran the same rounds
 with every cell of release 1.0 locked, and its second round was not
 finished. ``1.1 clock stage`` is the signed-off layout of release 1.1, the
 buffered rounds followed by the clock stage, in the flow's report
-(setup at the slow corner, hold at the fast one). ``1.1 rebuilt`` is the
-same flow in a clean clone of commit ``d3ff6b1``, whose patch no longer
-depends on the string hash order, and it has not been signed off (record
-``eco_1p1.rst``, section 7).
+(setup at the slow corner, hold at the fast one), whose layout does not
+rebuild. ``1.1 rebuilt`` is the same flow in a clean clone of commit
+``d3ff6b1``, whose patch no longer depends on the string hash order: its
+``final`` row is release 1.1, judged by the whole sign-off run of record
+``eco_1p1.rst``, section 8 (setup +0.318 ns, hold +0.028 ns by sign-off).
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

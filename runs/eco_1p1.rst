@@ -274,8 +274,8 @@ room, before any round runs.
 ----------------
 
 The second sign-off run of the layout of section 3.4 passed slack in every
-mode and corner but failed the fanout limit at one pin
-(``signoff/excerpts/whole_run_1p1.txt``)::
+mode and corner but failed the fanout limit at one pin (the line below;
+no excerpt of that run was kept)::
 
     fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_sequencer__00398_/X 36 (at most 8)
 
@@ -393,7 +393,7 @@ cells added and the cells moved of section 4, all three listed in
 verdict: one on the layout of section 3.4 found the fanout miss that
 section 3.6 mends, and one on the final layout was stopped with the
 machine's processes during DRC. The printed lines are in
-``signoff/excerpts/whole_run_1p1.txt`` and the recorded figures in
+``signoff/excerpts/whole_run_1p1_first.txt`` and the recorded figures in
 ``runs/signoff.csv``. The run's figures are compared below with those of
 release 1.0's whole run (``runs/signoff.rst``).
 
@@ -488,6 +488,97 @@ flops), reset from X and memory BIST. ``make eco-power`` passed in 2,718
 s: idle 13.97 % and partial load 20.40 % of full-load cell power, a mean
 SRAM enable duty of 3.06 % at partial load, static IR drop of 0.56 % on
 VDD at full load, and a port-register skew of 0.222 ns on ``clk`` by the
-project's own measure. Its hand-off views and its whole sign-off run were
-not made, so the rebuilt layout is not signed off, and the bounds on cells
-added and moved would be missed as in section 6.
+project's own measure. Its frozen table, whole sign-off run and hand-off
+views follow in section 8.
+
+8  Sign-off run of the rebuilt layout
+=====================================
+
+This is the run that judges release 1.1. ``make eco-frozen`` wrote the
+frozen table from the rebuilt layout before the run (commit ``096ce79``):
+488 cells removed, 32 registers and four leaf buffers added, and 124 cells
+of release 1.0 moved by at most 48.72 um. Against the table of section 4,
+the four leaf buffers have new names, 50 moved cells are listed that were
+not, and 49 are no longer listed. The whole run ``signoff run
+signoff/rauma_src-1.1.toml --record --out build/eco/signoff`` was made on
+the layout of section 7, in the working checkout with the clean clone's
+build folder, at commit ``096ce79``, from 21:33 to 23:20 UTC (6,414 s), and
+ended::
+
+    SIGNOFF OPEN rauma_src-1.1 (not signed off): 28 passed; open: mutants, goals;
+    not applicable: rebuilt, levels, faults, record
+
+A first start in the clean clone itself was stopped after a minute, since
+there the lock comparison had nothing to compare with; in the working
+checkout it passed. Every check passed but the mutant draw and the two
+goals on cells added and moved, all three in ``signoff/pending``. The
+printed lines are in ``signoff/excerpts/whole_run_1p1.txt`` and the
+recorded figures in ``runs/signoff.csv``. The figures are given below
+beside those of release 1.0 and of the first layout (section 6).
+
+==================================  ==============  ==============  ==========================
+Figure                              Release 1.0     Section 6       Rebuilt layout
+==================================  ==============  ==============  ==========================
+Setup slack, worst mode and corner  +0.246 ns       +0.250 ns       +0.318 ns (func and mbist,
+                                                                    slow)
+Setup slack, shift, slow            not recorded    +1.638 ns       +1.686 ns
+Hold slack, worst mode and corner   +0.029 ns       +0.029 ns       +0.028 ns (every mode,
+                                                                    fast)
+Hold slack, slow corner             not recorded    +0.136 ns       +0.137 ns
+Port-register skew, clk_core, slow  0.142 ns        0.127 ns        0.130 ns, against 0.5 ns
+Clock slew, worst                   not recorded    139 ps          139 ps (typical), against
+                                                                    150 ps
+Electrical limits                   28 of 28        28 of 28        28 of 28, root buffer at
+                                                                    fanout 8 of 8
+Static IR drop, VDD                 0.26 %          0.26 %          0.26 % (3.15 mV)
+Power, workload run                 65.79 mW        65.92 mW        65.93 mW
+Router and DRC violations           0, 0            0, 0            0, 0 (590 rules)
+LVS                                 pass            pass            pass, 1,005,810 instances
+                                                                    and 155,037 nets, SRAMs
+                                                                    as black boxes
+Antenna                             pass            pass            pass
+Lines, branches covered             98.9 %, 98.6 %  98.94 %,        98.94 %, 98.64 %
+                                                    98.64 %
+Mutants caught, all modules         25 of 30        25 of 30        25 of 30 (26 needed)
+Frozen table                        --              7 of 7 pass     7 of 7 pass
+Goals                               4 of 4 pass     7 of 9 pass     7 of 9 pass
+==================================  ==============  ==============  ==========================
+
+The ECO's own figures against the bounds set before the first run:
+
+=============================  ==========  ==========
+Figure                         Measured    Bound
+=============================  ==========  ==========
+Cells added                    1,926       1,200
+Cells removed                  488         700
+Cells resized                  107         400
+Cells moved                    124         0
+Nets rerouted                  7,549       12,000
+=============================  ==========  ==========
+
+The cells added are the patch's 646, the 508 buffers beside release 1.0's
+drivers, 164 of the repair of the new logic, 604 of the timing rounds (578,
+21 and 5 in rounds 1 to 3; round 4 found nothing to mend) and the clock
+stage's four leaf buffers, which the frozen table lists with the 32
+registers. Of the 124 moved cells, 99 moved by 5 um or less and four by
+32 to 49 um: ``u_sequencer._23125_`` (48.7 um), ``u_sequencer._23124_``
+(45.3 um), ``u_sequencer.port_track[3]`` (36.8 um, resized) and
+``u_sequencer.frame_cycle[4]`` (32.3 um, resized). As in section 4, the
+patch stage and the clock stage hold release 1.0's cells, and the moves
+come from release 1.0's timing rounds.
+
+The worst setup path of the rebuilt layout is release 1.0's, the read data
+of lane 1's sample macro into its BIST collar (``A_DOUT[58]`` to
+``group_fail[7]``); the ripple carry of MUTED_FRAMES no longer limits it.
+The worst hold path is lane 1's sample macro write data, as in release 1.0.
+The run's notes are those of section 6: the SRAM macros are black boxes to
+DRC and LVS, the kit's extra DRC rules and density were not run, the RTL
+comparison rests on 64 random runs of 20,000 cycles for 943 of 94,316
+compare points, and ``rst_n`` is a crossing listed with a reason, not
+verified.
+
+The other parts of ``make eco-signoff`` were run one by one on the same
+layout or the same patched RTL: ``make eco-equiv``, ``make eco-gate`` and
+``make eco-power`` in section 7, ``make eco-saturation`` and ``make -C
+formal mutants-1.1`` (``runs/mutants.rst``, section 7.3) on the patched
+RTL, which the rebuild does not change.

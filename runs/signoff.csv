@@ -18,16 +18,16 @@ rauma_src,wire_length_um,1.19677e+07
 rauma_src-1.1,bench_lane_cycles,1536
 rauma_src-1.1,bench_latency_cycles,1698
 rauma_src-1.1,bench_partial_enable_permille,28
-rauma_src-1.1,cell_area_um2,3.09958e+06
+rauma_src-1.1,cell_area_um2,3.09968e+06
 rauma_src-1.1,core_area_um2,9.2375e+06
 rauma_src-1.1,die_area_um2,9.65296e+06
 rauma_src-1.1,excepted_endpoints,120366
 rauma_src-1.1,exceptions,16
-rauma_src-1.1,hold_slack_ns,0.028845
+rauma_src-1.1,hold_slack_ns,0.028337
 rauma_src-1.1,max_delays_ns,9.259
 rauma_src-1.1,period_ns,9.259
-rauma_src-1.1,power_mw,65.9243
-rauma_src-1.1,setup_slack_ns,0.249612
+rauma_src-1.1,power_mw,65.93
+rauma_src-1.1,setup_slack_ns,0.318312
 rauma_src-1.1,synth_cells,119793
 rauma_src-1.1,timed_endpoints,275713
-rauma_src-1.1,wire_length_um,1.22466e+07
+rauma_src-1.1,wire_length_um,1.22519e+07

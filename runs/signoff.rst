@@ -159,8 +159,10 @@ Release 1.1
 -----------
 
 The whole run of the configuration ``signoff/rauma_src-1.1.toml`` on the
-final layout of release 1.1 ended ``SIGNOFF OPEN rauma_src-1.1 (not signed
-off): 28 passed; open: mutants, goals``, with setup slack +0.250 ns, hold
-slack +0.029 ns and DRC and LVS clean. Its figures stand in
-``signoff.csv`` under ``rauma_src-1.1``, beside release 1.0's, and the
-record is ``eco_1p1.rst``, section 6.
+layout of release 1.1 that the committed flow rebuilds, at commit
+``096ce79``, ended ``SIGNOFF OPEN rauma_src-1.1 (not signed off): 28
+passed; open: mutants, goals``, with setup slack +0.318 ns, hold slack
++0.028 ns and DRC and LVS clean. Its figures stand in ``signoff.csv``
+under ``rauma_src-1.1``, beside release 1.0's, and the record is
+``eco_1p1.rst``, section 8. An earlier run on a layout that does not
+rebuild ended the same way (section 6 of that record).

@@ -372,22 +372,21 @@ clocks and port budgets are those of release 1.0.
 
 Release 1.1 is built as a functional ECO on the routed database of release
 1.0 and keeps its outline, pins, pin order, ports and the place of every
-cell but the 123 that its timing rounds moved by up to 53 um. Its layout
-adds 1,888 cells to release 1.0's and removes 488. The new count registers
+cell but the 124 that its timing rounds moved by up to 49 um. Its layout
+adds 1,926 cells to release 1.0's and removes 488. The new count registers
 hang on four new leaf buffers of the muted mask's gated clock tree, and
 the insertion delay and port skew stay within the limits of section 2: the
-port-register skew of ``clk`` is 0.218 ns at the slow corner by the
-project's own measure (release 1.0: 0.236 ns). Full-load power is 136.4 mW against release 1.0's 136.3 mW, so
-the rail currents of section 6 stand.
+port-register skew of ``clk`` is 0.222 ns at the slow corner by the
+project's own measure (release 1.0: 0.236 ns). Full-load power is 136.4 mW
+against release 1.0's 136.3 mW, so the rail currents of section 6 stand.
 
-Release 1.1 is not signed off. Its whole sign-off run passed every check
-but the mutant draw, open as in release 1.0, and the ECO's own bounds on
-the cells added and moved. Setup slack is +0.250 ns and hold slack +0.029
-ns in every mode and corner, the port-register skew of ``clk`` is 0.127 ns
-by sign-off's measure, and DRC, LVS and antenna are clean (Release 1.1:
-Functional ECO Record, section 6). Its hand-off views, with Liberty views of the shift
-mode for the chip's scan timing, are written by ``make eco-views`` and
-passed ``make eco-views-check``. That layout does not rebuild exactly from
-the repository, and the layout that the committed flow gives has not been
-signed off yet, so keep release 1.0's views until release 1.1 is released.
-The pins and outline do not change.
+Release 1.1 is not signed off, as release 1.0 is not. Its whole sign-off
+run passed every check but the mutant draw, open as in release 1.0, and
+the ECO's own bounds on the cells added and moved. Setup slack is +0.318
+ns and hold slack +0.028 ns in every mode and corner, the port-register
+skew of ``clk`` is 0.130 ns by sign-off's measure, and DRC, LVS and
+antenna are clean (Release 1.1: Functional ECO Record, section 8). Its
+hand-off views, with Liberty views of the shift mode for the chip's scan
+timing, are written by ``make eco-views`` and checked by ``make
+eco-views-check``. They replace release 1.0's views; the pins and outline
+do not change.

@@ -370,8 +370,9 @@ Power, enable duty, IR drop, clocks            pass, ``make eco-power`` (Rauma-S
                                                IR Drop and Clock Figures, section 8)
 Hand-off views and their checks                pass, ``make eco-views``, ``make
                                                eco-views-check`` and ``make
-                                               eco-views-check-bad`` (``runs/views.rst``,
-                                               section 5)
+                                               eco-views-check-bad``; their figures are
+                                               replaced by the rebuilt layout's
+                                               (``runs/views.rst``, section 6)
 =============================================  ===============================================
 
 ``make eco-signoff`` was not run as one call: its parts were run one by
@@ -491,6 +492,17 @@ VDD at full load, and a port-register skew of 0.222 ns on ``clk`` by the
 project's own measure. Its frozen table, whole sign-off run and hand-off
 views follow in section 8.
 
+The build folder of the clean clone then served the working checkout,
+where ``make`` redid the ECO from the patch stage: the patch stage's stamp
+and the header of the patch script named release 1.0's routed netlist by
+its absolute path, so the same content read as changed in another
+checkout. Both now give paths relative to the checkout (commit
+``1ff37bf``). That third build, ``make eco-gds`` on eight threads in 3,599
+s, wrote the same final DEF and routed netlist byte for byte as the clean
+clone (SHA-256 ``54de12f7...`` and ``e97c7ad2...``) and the same GDS but
+for the dates in its library and structure headers, so the layout judged
+in section 8 rebuilds from commit ``1ff37bf`` on.
+
 8  Sign-off run of the rebuilt layout
 =====================================
 
@@ -582,3 +594,13 @@ layout or the same patched RTL: ``make eco-equiv``, ``make eco-gate`` and
 ``make eco-power`` in section 7, ``make eco-saturation`` and ``make -C
 formal mutants-1.1`` (``runs/mutants.rst``, section 7.3) on the patched
 RTL, which the rebuild does not change.
+
+On the layout of section 7's third build, the same as the judged one, at
+commit ``dedb76b``: ``make eco-views-check`` wrote the hand-off views and
+passed (2,752 s), with every endpoint of the nine mode and corner sessions
+within 1.4 ps of the project's constraints; ``make eco-views-check-bad``
+caught its three broken inputs (558 s); ``make eco-gate-bad`` rejected all
+five broken inputs (45 s); and ``make eco-picture`` drew
+``doc/images/layout_1p1.png`` anew (``runs/views.rst``, section 6). The
+hand-off SDCs in ``constraints/handoff-1.1`` were regenerated for this
+layout.

@@ -198,17 +198,22 @@ slow and typical corners (pessimistic, cause not traced) and the bounds of
 the three reset inputs at each corner, optimistic by the same share of the
 clock's insertion delay as before, which has grown on this layout.
 
-5  Release 1.1
+6  Release 1.1
 ==============
 
 ``make eco-views``, ``make eco-views-check`` and ``make eco-views-check-bad``
-wrote and checked the hand-off views of release 1.1 from its final layout
-(commit ``4fbb030``: the patch stage, the timing rounds and the clock
-stage), with four threads. The method is that of section 1. Each Liberty
-view, func and shift mode, was written in a session of its own with one
-corner's Liberty and parasitics loaded, and the shift views are held to
-flat timing under the shift hand-off SDC as the func views are under the
-func SDC. The hand-off SDCs are in ``constraints/handoff-1.1``.
+wrote and checked the hand-off views of release 1.1 from its layout (built
+in a clean clone of commit ``d3ff6b1``: the patch stage, the timing rounds
+and the clock stage), at commit ``dedb76b`` with eight threads;
+``eco-views-check`` with the views took 2,752 s. The method is that of
+section 1. Each Liberty view, func and shift mode, was written in a session
+of its own with one corner's Liberty and parasitics loaded, and the shift
+views are held to flat timing under the shift hand-off SDC as the func
+views are under the func SDC. The hand-off SDCs are in
+``constraints/handoff-1.1``, regenerated for this layout: the reference
+register of ``clk_core`` is now ``g_lane[1].u_lane.u_front.kernel_write_data_q[61]``.
+The views of an earlier layout of release 1.1, which does not rebuild,
+passed the same checks and are replaced.
 
 The hand-off SDCs time the layout as the project's constraints do: every
 one of the nine mode and corner sessions passes with every endpoint within
@@ -218,12 +223,12 @@ one of the nine mode and corner sessions passes with every endpoint within
 Mode   Corner  Setup       Hold        Endpoints  Largest
                                                   difference
 =====  ======  ==========  ==========  =========  ==========
-func   slow    +0.1153     +0.1421     91,945     0.0015
-func   fast    +3.4447     +0.0304     91,945     0.0027
-shift  slow    +1.5652     +0.1421     91,943     0.0015
-shift  fast    +4.4823     +0.0304     91,943     0.0027
-mbist  slow    +0.1153     +0.1421     91,943     0.0015
-mbist  fast    +3.4447     +0.0304     91,943     0.0027
+func   slow    +0.3134     +0.1418     91,945     0.0014
+func   fast    +3.4437     +0.0302     91,945     0.0009
+shift  slow    +1.6162     +0.1418     91,943     0.0014
+shift  fast    +4.4823     +0.0302     91,943     0.0009
+mbist  slow    +0.3134     +0.1418     91,943     0.0014
+mbist  fast    +3.4437     +0.0302     91,943     0.0009
 =====  ======  ==========  ==========  =========  ==========
 
 The LEF and the six Liberty views were read back with the same pins. At
@@ -231,19 +236,20 @@ the ports, each view agrees with flat timing at its own corner within the
 figures below (view less flat, in ns). Both modes pass, and in each eleven
 arcs are off by more than 20 ps: the hold of ``fill_tvalid`` (pessimistic)
 and the recovery bounds of the three reset inputs, optimistic as in release
-1.0 (section 3), up to 2.92 ns for ``rst_n`` at the slow corner.
+1.0 (section 3), up to 2.93 ns for ``rst_n`` at the slow corner in shift
+mode.
 
 =====  ======  ============  ============  ============  ============
 Mode   Corner  Input setup   Input hold    Output max    Output min
 =====  ======  ============  ============  ============  ============
-func   slow    -0.0037       -0.0345       -0.0089       -0.0033
-func   fast    -0.0026       -0.0147       -0.0024       -0.0013
-shift  slow    -0.0038       -0.0345       -0.0089       -0.0033
-shift  fast    -0.0026       -0.0147       -0.0023       -0.0013
+func   slow    -0.0040       -0.0343       -0.0089       -0.0033
+func   fast    -0.0028       -0.0146       -0.0023       -0.0014
+shift  slow    -0.0040       -0.0343       -0.0089       -0.0033
+shift  fast    -0.0028       -0.0146       -0.0023       -0.0014
 =====  ======  ============  ============  ============  ============
 
 The three broken inputs were caught: the func SDC without the bound from
-``clk_ctrl`` to ``clk_core`` (1.84 ns at ``u_core_port.u_req_sync.first_stage``),
+``clk_ctrl`` to ``clk_core`` (1.85 ns at ``u_core_port.u_req_sync.first_stage``),
 and the slow view given in place of the fast one, in func and in shift
 mode. The clock figures of both corners and the LEF's pin groups passed
 as well. The shift views cover the scan ports as the shift SDC times them;

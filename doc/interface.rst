@@ -112,7 +112,8 @@ fill_tdata bits        Content
 =====================  =============================
 
 Fills may return in any order. The beats of different fills are not
-interleaved. ``fill_tready`` can fall at any beat (back-pressure).
+interleaved. ``fill_tready`` can fall at any beat (back-pressure). The block
+takes at most one beat every third core cycle.
 
 2.3  Fabric latency
 -------------------
@@ -155,9 +156,9 @@ out_data bits          Content
 =====================  =======================================
 
 ``out_valid`` is 1 for the eight beat cycles only. Outside them ``out_beat``
-and ``out_data`` hold their last values and carry no meaning. After a core
-reset all three are 0. A computed track carries its output, a muted track 0,
-and an inactive track its held value.
+and ``out_data`` carry no meaning, and from cycle 1,696 they are 0. After a
+core reset all three are 0. A computed track carries its output, a muted track
+0, and an inactive track its held value.
 
 The strobe is sampled on ``clk`` without a synchronizer. Its rules (accepted
 edges, STROBE_ERR, behavior at reset) are in the Rauma-SRC Specification,
@@ -287,12 +288,16 @@ after the event. Two events of one kind closer than that may set the bit once.
 ``irq`` is a flop that follows the OR of IRQ_STATUS & IRQ_ENABLE one control
 cycle later.
 
+A STATUS read accepted in the first control cycle after a control reset may
+read 0x00000001.
+
 The other registers are defined as follows.
 
-- COMMIT [3:0]. Writing 1 to bit c commits channel c (tracks 16c to 16c+15)
-  at the next strobe. Writing 0 has no effect, nor has writing 1 to a bit that
-  reads 1. A bit reads 1 from the write until the sweep that applies the
-  commit has ended, at cycle 150 of that frame at the latest.
+- COMMIT [3:0]. Writing 1 to bit c commits channel c (tracks 16c to 16c+15) at
+  the next strobe. Writing 0 has no effect, nor has writing 1 to a bit that is
+  pending. A 1 written while the channel's commit applies commits it again at
+  the next strobe. A bit reads 1 from the write until the sweep that applies
+  the commit has ended, at cycle 150 of that frame at the latest.
 - KSEG_LO and KSEG_HI hold a segment word, c2 in [63:46], c1 in [45:24] and c0
   in [23:0]. KSEG_WRITE and KSEG_READ use KSEG_ADDR. A KSEG_WRITE is answered
   when all eight copies are written. A KSEG_READ that gets SLVERR leaves
@@ -411,8 +416,12 @@ Core reset, core access in flight  SLVERR. A staged write or commit is cleared w
 Control reset, access in flight    The AXI transaction is lost. The core performs the access if it had
                                    started it, whole and with the data written, so whether a write took
                                    effect is open (order free). The first access after the reset is
-                                   performed and answered as its own.
+                                   performed and answered as its own. A core access held by the
+                                   255-cycle wait after the reset is performed when the wait ends, and
+                                   gets SLVERR only if the core is in reset then.
 Core event, control in reset       The event is lost.
+Core event, core reset             An event less than four control cycles before a core reset may be
+                                   lost.
 Event and clear of one IRQ bit     The bit stays 1.
 BIST and functional access         Functional macro enables are held low. Host access to core addresses
                                    gets SLVERR. Lane reads, fill writes and state accesses of that time
@@ -435,7 +444,9 @@ address 0x0000, which the core does not hold.
 -----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-4'b0001 and selects IDCODE in Test-Logic-Reset. Registers shift least
+4'b0001 and selects IDCODE in Test-Logic-Reset. In the func mode the TAP
+leaves reset at the second rising edge of ``tck`` after ``trst_n`` rises, and
+TMS must be 1 for those two edges. Registers shift least
 significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
 0 outside Shift-IR and Shift-DR. The instructions are given below. Every other
 code selects BYPASS.
@@ -468,11 +479,12 @@ Bits                  Field       Meaning
 3 + 11m to 12 + 11m   ADDR[m]     word address of macro m's first failing read, in March order
 ====================  ==========  ==============================================================
 
-ADDR[m] is in the macro's own depth, so its upper bits are 0 for the kernel
-copies (256 words) and the state SRAMs (64 words). FAIL and ADDR read 0 while
-DONE is 0. DONE is set at the end of a run and cleared by the next start or by
-``trst_n``, but not by a core reset. RUNNING and DONE pass through two TCK
-flops, so they lag the controller by up to three TCK periods.
+ADDR[m] is 0 while FAIL[m] is 0. ADDR[m] is in the macro's own depth, so its
+upper bits are 0 for the kernel copies (256 words) and the state SRAMs (64
+words). FAIL and ADDR read 0 while DONE is 0. DONE is set at the end of a run
+and cleared by the next start or by ``trst_n``, but not by a core reset.
+RUNNING and DONE pass through two TCK flops, so they lag the controller by up
+to three TCK periods.
 
 7.3  Macro numbering
 --------------------

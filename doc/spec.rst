@@ -209,7 +209,8 @@ holds. A full-load lane runs 8 x 192 = 1,536 taps in a frame, which is
 exactly the limit on lane time (section 5.2), so no lane can take a ninth
 track. Seven lanes would give at least one lane ten tracks, 1,920 taps. The
 RTL takes ``LANES`` from 4 to 8 and leaves lanes ``LANES`` to 7 out, with
-their tracks never computed.
+their tracks never computed. Beats ``LANES`` to 7 then carry 0, and the host
+must not locate the tracks of the missing lanes or give them a target.
 
 The floorplan (section 9) places four lane columns in each street, and the
 outline was sized for the 18 macros and the measured placed area of 5.82 mm2
@@ -361,6 +362,8 @@ A strobe rising edge starts a frame only if the cycle 0 that it gives is
 cycle 1,696 of the current frame or later. An earlier edge is ignored and
 sets IRQ_STATUS.STROBE_ERR. The strobe register is cleared by the core reset,
 so a strobe that is high when the core leaves reset starts a frame. The
+strobe register leaves reset at the second rising edge of ``clk`` after
+``rst_n`` rises, so a strobe pulse that has ended by then starts no frame. The
 strobe must be high for at least one core cycle and low for at least one core
 cycle between pulses.
 
@@ -438,7 +441,8 @@ State SRAM       5.7 %        1.4 %         0
 Mean of 18       46.7 %       3.0 %         0
 ===============  ===========  ============  ======
 
-The limit at partial load is 6 %. The figure in parentheses is the number of
+The limit at partial load is 6 %. It applies to the mean over the macros
+present, 2 + 2 x ``LANES``. The figure in parentheses is the number of
 enabled macros of that kind.
 
 7  Fetch Window and Fills
@@ -505,12 +509,14 @@ fabric's longest fill latency L_MAX is 1,024 cycles. Adding the wait in the
 round robin (at most 64 requests), the 8 beats and the 16 word writes, the
 block is valid more than 7,500 cycles before it is needed, and more than
 5,500 cycles at the shortest frame of 1,696 cycles. Reverse at -8 is the same
-by symmetry. At full load the fill traffic is 16 blocks per frame, which
-takes 128 of the 2,250 cycles of the fill port.
+by symmetry. At full load the fill traffic is 16 blocks per frame. The block
+takes at most one beat every third core cycle, because it holds
+``fill_tready`` low while it writes a beat's two words, so 16 blocks offered
+back to back take about 400 of the 2,250 cycles of the fill port.
 
 After a locate the eight blocks of the track are requested at once. A locate
-of all 64 tracks needs 4,096 beats, so every window is cued after about 5,100
-cycles if the fabric returns one beat per cycle (estimate).
+of all 64 tracks needs 4,096 beats, and every window is cued after about
+11,600 cycles (measured).
 
 8  Clocks, Resets and Modes
 ===========================
@@ -819,10 +825,11 @@ the synchronizers and status levels of the core port, the BIST start detector
 and the input stage of the enable monitor. The fill beat register (106 flops)
 is not gated because ``fill_tvalid`` arrives half a cycle into the cycle,
 which is too late for a gate enable. The output register is clocked only in
-the eight slot cycles of each frame, so the beats still carry every held
-value. The targets are standard-cell power of at most 15 % of full load at
-idle and 25 % at partial load. The routed layout meets both, with 13.7 %
-and 20.2 % (Rauma-SRC Power, IR Drop and Clock Figures, section 2).
+the eight slot cycles of each frame and in cycle 1,696, which clears
+``out_beat`` and ``out_data``, so the beats still carry every held value. The
+targets are standard-cell power of at most 15 % of full load at idle and 25 %
+at partial load. The routed layout meets both, with 13.7 % and 20.2 % (Rauma-
+SRC Power, IR Drop and Clock Figures, section 2).
 
 11  Test
 ========

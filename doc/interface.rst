@@ -137,11 +137,12 @@ beat, and the slot's new block is then requested.
 
 While the core is in reset, ``req_valid`` and ``fill_tready`` are 0. The core
 reset withdraws a pending request at a clock edge, without a handshake, and
-the fabric must not count it. After the core reset is released the block
-holds ``fill_tready`` at 1, drops every beat and issues no request for L_MAX
-cycles, the drop window. If a fill is partly received at the end of that
-time, the drop window ends with its ``tlast`` beat. Every fill of a request from before the reset is
-therefore dropped.
+the fabric must not count it. ``fill_tready`` rises at the third rising edge
+of ``clk`` after ``rst_n`` rises. From then the block holds it at 1, drops
+every beat and issues no request for L_MAX cycles, the drop window. If a fill
+is partly received at the end of that time, the drop window ends with its
+``tlast`` beat. Every fill of a request from before the reset is therefore
+dropped.
 
 3  Output Beats and Strobe
 ==========================
@@ -234,7 +235,7 @@ Address             Register              Type  Where  Content
 0x0024              KSEG_READ             WO    core   any write reads the segment from lane 0
 0x0028              KSEG_RDLO             RO    local  segment bits [31:0] of the last KSEG_READ
 0x002C              KSEG_RDHI             RO    local  segment bits [63:32] of the last KSEG_READ
-0x0030              REVISION              RO    local  0x00000101, release 1.1
+0x0030              REVISION              RO    local  0x00000102, release 1.2
 0x0040              MUTED_LO              RO    core   bit t: track t muted in the last frame
 0x0044              MUTED_HI              RO    core   bit t: track 32+t muted in the last frame
 0x0048              CUED_LO               RO    core   bit t: track t cued
@@ -311,10 +312,11 @@ The other registers are defined as follows.
 - MUTED_FRAMES counts the frames since the core reset that ended with at
   least one muted track. It changes at cycle 1,696 with MUTED_LO and
   MUTED_HI and saturates at 2^32 - 1.
-- REVISION reads 0x00000101, major release 1 in bits [15:8] and minor release
-  1 in bits [7:0]. Release 1.0 has no register at 0x0030 and answers a read
-  there with SLVERR and 0, so software tells the two apart by that read. It
-  is local, so it is answered during a core reset and during BIST.
+- REVISION reads 0x00000102, major release 1 in bits [15:8] and minor release
+  2 in bits [7:0]. Release 1.1 reads 0x00000101. Release 1.0 has no register
+  at 0x0030 and answers a read there with SLVERR and 0, so software tells it
+  apart by that read. REVISION is local, so it is answered during a core
+  reset and during BIST.
 - FRAME_COUNT counts accepted strobes at cycle 0 and wraps at 2^32.
 - MEM_ENABLES is the sum over the 18 macros of the core cycles in which the
   macro's functional enable was high, from one accepted strobe to the next.
@@ -322,7 +324,9 @@ The other registers are defined as follows.
   second accepted strobe after a core reset. MEM_HOST_ENABLES counts the same
   cycles while the core side is serving a host access.
 - LANE_CYCLES[k] holds the cycles from lane k's first tap to its last tap,
-  inclusive, in the last frame in which the lane ran taps. It saturates at
+  inclusive, in the last completed frame in which the lane ran taps. It takes
+  that count at the start of the next frame, in cycle 2, and holds it through
+  that frame. A frame without taps leaves it as it was. It saturates at
   65,535.
 - TARGET [20:0] is S4.16. A write outside -524,288 to +524,288 gets SLVERR.
   TARGET [20:0], RAMP [15:0], POS_FRAC [15:0] and POS_INT [31:0] read back
@@ -385,9 +389,10 @@ Two staged writes, one register    The later one wins.
 Status read near an update         CUED, MUTED, TSTATUS, FRAME_COUNT and the counters return their value
                                    at the cycle the core serves the read (order free near an update).
 Kernel access during frames        KSEG_WRITE and KSEG_READ get SLVERR while a track moves, a commit is
-                                   pending or a lane is busy. Otherwise they complete in full, and no
-                                   lane reads the kernel meanwhile, because no track can become active
-                                   without a commit.
+                                   pending or a lane is busy, and from cycle 2 of a frame that computes
+                                   a track until its FRAME event. Otherwise they complete in full, and
+                                   no lane reads the kernel meanwhile, because a frame computes a track
+                                   only if one moves or a commit is pending at its start.
 Fill word and tap read             The tap read goes first and never waits. The fill word is written in
                                    the next cycle without a read, at most three cycles later, and
                                    ``fill_tready`` falls while the lane's fill queue is full.
@@ -425,17 +430,20 @@ Core event, core reset             An event less than four control cycles before
 Event and clear of one IRQ bit     The bit stays 1.
 BIST and functional access         Functional macro enables are held low. Host access to core addresses
                                    gets SLVERR. Lane reads, fill writes and state accesses of that time
-                                   are lost, and the outputs have no meaning until a core reset.
+                                   are lost, and the outputs, fill requests included, have no meaning
+                                   until a core reset.
 BIST start refused                 A start with ``test_mode`` = 0 or during a run is dropped.
 Core reset during BIST             The run goes on and its result is kept, but its verdict is invalid.
 trst_n during BIST                 The run stops, the macros are released and the result is cleared.
 Early strobe                       Ignored, STROBE_ERR is set.
 =================================  ======================================================================
 
-A control reset clears the request's holding registers while the core side
-may still see the request high for a few cycles. The core side then performs
-either the access as written or no access, since a cleared request reads
-address 0x0000, which the core does not hold.
+A control reset clears the request while the core side may still see it
+high for a few cycles. The request's address and data are copied when the
+request rises into registers that no reset clears, so the core side then
+performs either the access as written or no access. A response that crosses
+to the control side as a core reset begins keeps its data, since the core
+side's response registers take no reset either.
 
 7  Test Access Port
 ===================
@@ -503,8 +511,28 @@ m       Macro            Instance
 8  Releases
 ===========
 
-This document describes release 1.1. Release 1.1 differs from release 1.0
-only in the registers listed below. Ports, protocols and timing are the same.
+This document describes release 1.2. Release 1.2 differs from release 1.1 in
+the behaviour listed below, and ports, protocols and timing are otherwise
+the same.
+
+=================================  =============================================  =============================================
+Item                               Release 1.1                                    Release 1.2
+=================================  =============================================  =============================================
+Fills after a core reset           every track requests blocks 2^27-3 to 4        none until the track is located or visited
+``fill_tready`` in core reset      1                                              0 (section 2.4)
+Address bits [1:0]                 core registers answer SLVERR unless 0          ignored (section 4)
+LANE_CYCLES[k]                     counts while the lane works                    last completed frame (section 4.3)
+MEM_ENABLES in the first frame     enables since the reset was released           0 (section 4.3)
+Jump with a ramp of 0 from -1.0    a jump into the other direction can mute       not muted
+to +1.0                            the track for a frame
+KSEG access in a frame that        accepted once the track's motion-mask bit      SLVERR until the FRAME event (section 6)
+computes a stopping track          has cleared
+Read cut by a core reset           can answer OKAY with data 0                    SLVERR, or OKAY with the value read
+Access cut by a control reset      the core can take a part-cleared request       performed as written or not at all
+REVISION, 0x0030                   0x00000101                                     0x00000102
+=================================  =============================================  =============================================
+
+Release 1.1 differs from release 1.0 only in the registers listed below.
 
 ===============================  ===============================================  ==========================================
 Item                             Release 1.0                                      Release 1.1

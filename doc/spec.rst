@@ -453,11 +453,24 @@ enabled macros of that kind.
 
 Blocks are 32 samples. Block b holds samples 32b to 32b+31 of its track, b is
 27 bits and wraps modulo 2^27, and block b lives in slot b mod 8. A track's
-window is the eight blocks lo to lo+7. With c = i0 >> 5 from the track's
-position, lo = c - 4 if r' <= -65,536 (reverse at 1.0 or faster) and lo = c - 3
-otherwise. The window keeps three blocks behind travel forward and four ahead,
-and keeps blocks on both sides below a ratio of 1, which covers a reversal
-through zero.
+window is the eight blocks lo to lo+7. With c = i0 >> 5 and o = i0 mod 32
+from the track's position, lo is placed as follows.
+
+- r' < -65,536 (reverse faster than 1.0): lo = c - 4.
+- r' > +65,536 (forward faster than 1.0): lo = c - 3.
+- -65,536 <= r' <= +65,536: lo = c - 4 if o < 16, and lo = c - 3 if o >= 16.
+
+Faster than 1.0 the window keeps three blocks behind travel and four ahead.
+From -1.0 to +1.0 it keeps four blocks below the current one while the
+position is in the block's lower half, and four above it in the upper half.
+The frame that applies a jump computes the span from p', which lies r' from
+the position that placed the window. From there a span at -8.0 reaches block
+c - 4 only for o <= 6, and one at +8.0 reaches block c + 4 only for o >= 24,
+so a jump with a ramp of 0 from any ratio from -1.0 to +1.0 to any target
+finds its span in a cued window and is not muted.
+A jump into the other direction from a ratio beyond 1.0 either way can need
+a block that the window does not hold, and the track is then muted until the
+block is valid.
 
 The span of a computed track is samples base to base+N-1. With h <= 96 it
 always lies in blocks c-3 to c+3, so it is inside the window computed from the
@@ -515,8 +528,8 @@ takes at most one beat every third core cycle, because it holds
 back to back take about 400 of the 2,250 cycles of the fill port.
 
 After a locate the eight blocks of the track are requested at once. A locate
-of all 64 tracks needs 4,096 beats, and every window is cued after about
-11,600 cycles (measured).
+of all 64 tracks needs 4,096 beats, so every window is cued no sooner than
+12,288 cycles after the locates.
 
 8  Clocks, Resets and Modes
 ===========================
@@ -911,3 +924,49 @@ logic is sized and buffered before it is routed, every cell of release 1.0
 stays where it is, and only the nets whose pins changed are routed again.
 The 32 flops of MUTED_FRAMES join the scan chain that passes nearest to them
 and take their clock from the leaf of the muted-mask gate's tree beside them.
+
+12.3  Release 1.2
+-----------------
+
+Release 1.2 repairs release 1.1 where the block disagreed with this
+specification or with the Rauma-SRC Interface. It adds no function, and its
+ports, outline and pins are those of release 1.1. The differences that the
+ports and registers show are listed below.
+
+=============================  ==========================================  ==========================================
+Item                           Release 1.1                                 Release 1.2
+=============================  ==========================================  ==========================================
+Windows after a core reset     every track requests the window of          no track has a window until it is located
+                               position 0 when the drop window ends        or visited (section 7.1)
+``fill_tready`` in core reset  1                                           0
+Address bits [1:0]             core registers answer SLVERR unless 0       ignored by every register
+LANE_CYCLES[k]                 counts while the lane works                 count of the last completed frame
+MEM_ENABLES, first frame       enables since the reset was released        0
+Jump from -1.0 to +1.0         a jump into the other direction can         not muted (section 7.1)
+with a ramp of 0               mute the track for a frame
+KSEG access in a frame that    accepted once the motion mask is clear      SLVERR until the frame's FRAME event
+computes a stopping track
+Read cut by a core reset       can answer OKAY with 0                      SLVERR, or OKAY with the value read
+Access cut by a control reset  the core can take a part-cleared request    performed as written or not at all
+REVISION                       0x00000101                                  0x00000102
+=============================  ==========================================  ==========================================
+
+12.4  Implementation of release 1.2
+-----------------------------------
+
+Release 1.2 is a second patch of the RTL and of the testbench, applied after
+release 1.1's patch to a copy at build time. Its layout is not an ECO. The
+patched RTL goes through the flow of release 1.0 unchanged, with the same
+floorplan, macro and pin placement, power grid, scan and timing ECO, so that
+the outline, pin shapes and ports stay those of releases 1.0 and 1.1.
+
+The repairs are small. The fetch predictor gives each track a flag that its
+window was placed, asks only for tracks that have one, and places the window
+by the rule of section 7.1. The fill port opens one cycle after the core
+reset. The register file drops address bits [1:0] on the way to the core and
+copies the request's address and data into registers without reset as the
+request rises. The core port keeps its response registers through a core
+reset and holds the kernel from the start of a frame that computes a track
+until its FRAME event. Each lane front copies its tap span to LANE_CYCLES at
+the next frame start, and the enable monitor latches its first sum at the
+second accepted strobe.

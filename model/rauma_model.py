@@ -181,8 +181,15 @@ def track_output(table, track, position, ratio, sample_of=None):
 # ----------------------------------------------------------------
 
 def window_low(index, ratio):
-    current = wrap(index, 32) >> 5
-    behind = 4 if ratio <= -UNITY else 3
+    """Four blocks behind below -1.0, three above +1.0, else by the offset."""
+    index = wrap(index, 32)
+    current = index >> 5
+    if ratio < -UNITY:
+        behind = 4
+    elif ratio > UNITY:
+        behind = 3
+    else:
+        behind = 4 if index % BLOCK_SAMPLES < BLOCK_SAMPLES // 2 else 3
     return wrap(current - behind, 27)
 
 

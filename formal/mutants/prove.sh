@@ -58,10 +58,21 @@ done
 # Release 1.1 adds the muted frame count from the sequencer to the core port
 defines=""
 ! grep -q "muted_frames" "$rtl/rauma_core_port.sv" || defines="-D MUTED_FRAMES"
+case "$top" in
+    core_port_wrapper|lane_front_wrapper)
+        if grep -q "frame_start" "$rtl/rauma_core_port.sv"; then
+            defines="$defines -D FRAME_START"
+            stim=$((stim + 1))
+        fi ;;
+esac
 models="$here/gate_cell.v $(ls "$here"/*_macros.v 2>/dev/null | tr '\n' ' ')"
 wrappers=$(ls "$here"/*_wrappers.sv | tr '\n' ' ')
 joining=""
 [ -z "$join" ] || joining="script $here/$join"
+
+# The core port's response registers take no reset, so both copies start
+# them at 0, as from a start of zeros.
+response_start="setundef -zero -init w:u_core_port.ack_rdata w:u_core_port.ack_err w:u_core_port.ack_kseg_rdata %ci1"
 
 # ---------------------------------------------------------------- proof
 
@@ -79,6 +90,7 @@ read_slang --top $top --ignore-assertions $defines $gold $wrappers
 hierarchy -top $top
 proc
 flatten
+$response_start
 $joining
 rename $top gold
 design -stash gold
@@ -87,6 +99,7 @@ read_slang --top $top --ignore-assertions $defines $mutant $wrappers
 hierarchy -top $top
 proc
 flatten
+$response_start
 $joining
 rename $top mutant
 design -stash mutant

@@ -6,12 +6,17 @@
 // ---------------------------------------------------------------- core port
 
 // Every input but the clock and resets is free, taken from stim. The
-// muted frame count of release 1.1 takes the top of stim.
+// muted frame count of release 1.1 takes the top of stim, and the frame
+// start of release 1.2 one bit above it.
 module core_port_wrapper (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
+`ifdef FRAME_START
+    input  logic [686:0] stim,
+`else
     input  logic [685:0] stim,
+`endif
     output logic [228:0] observe
 );
 
@@ -75,6 +80,9 @@ module core_port_wrapper (
 `ifdef MUTED_FRAMES
         .muted_frames     (stim[685:654]),
 `endif
+`ifdef FRAME_START
+        .frame_start      (stim[686]),
+`endif
         .core_moving      (observe[149]),
         .core_commit_busy (observe[150]),
         .event_toggle     (observe[154:151])
@@ -95,7 +103,11 @@ module lane_front_wrapper (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
+`ifdef FRAME_START
+    input  logic [850:0] stim,
+`else
     input  logic [849:0] stim,
+`endif
     output logic [463:0] observe
 );
 
@@ -158,6 +170,9 @@ module lane_front_wrapper (
         .cue_event        (stim[653]),
 `ifdef MUTED_FRAMES
         .muted_frames     (stim[849:818]),
+`endif
+`ifdef FRAME_START
+        .frame_start      (stim[850]),
 `endif
         .core_moving      (observe[149]),
         .core_commit_busy (observe[150]),

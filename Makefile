@@ -20,10 +20,15 @@ STAMP_DIR  = $(BUILD)/stamps
 FLOW_WORK  = $(abspath $(BUILD))/flow
 RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 
+# A release that keeps an earlier release's pins names their places in
+# PIN_PLACEMENT, and they replace the pin placer's.
+PIN_PLACEMENT ?=
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        FLOW_DIR=$(CURDIR)/flow CONSTRAINT_DIR=$(CURDIR)/constraints \
-       SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(TOP).v NUM_CORES=$(THREADS) $(FLOW_TOOLS)
+       SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(TOP).v NUM_CORES=$(THREADS) $(FLOW_TOOLS) \
+       $(if $(PIN_PLACEMENT),POST_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl PIN_PLACEMENT=$(abspath $(PIN_PLACEMENT)))
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
@@ -42,7 +47,8 @@ FLOORPLAN_INPUTS = $(STAMP_DIR)/synth.sha flow/config.mk flow/outline.tcl flow/t
                    flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
                    flow/regions.tcl flow/tapcell.tcl flow/pdn.tcl flow/bars.tcl
 PLACE_INPUTS     = $(STAMP_DIR)/floorplan.sha flow/via_rc.tcl flow/extraction.tcl flow/scan_stitch.tcl flow/post_global_place.tcl \
-                   flow/release_regions.tcl flow/buffer_trees.tcl flow/place_repair.tcl
+                   flow/release_regions.tcl flow/buffer_trees.tcl flow/place_repair.tcl \
+                   $(if $(PIN_PLACEMENT),flow/pins_fixed.tcl $(PIN_PLACEMENT))
 CTS_INPUTS       = $(STAMP_DIR)/place.sha flow/pre_cts.tcl flow/clock_split.tcl flow/post_cts.tcl
 ROUTE_INPUTS     = $(STAMP_DIR)/cts.sha
 GDS_INPUTS       = $(STAMP_DIR)/route.sha
@@ -126,8 +132,10 @@ $(OUT_DIR)/placed.def: $(RESULTS)/3_place.odb flow/report.tcl flow/picture.tcl
 	    > $(OUT_DIR)/place_picture.log 2>&1
 
 # The README's picture, scaled down from the placed layout's
+PICTURE_PNG = doc/images/layout.png
+
 picture: $(OUT_DIR)/placed.def
-	convert $(OUT_DIR)/placed.png -resize 960x -colors 64 doc/images/layout.png
+	convert $(OUT_DIR)/placed.png -resize 960x -colors 64 $(PICTURE_PNG)
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -401,3 +409,4 @@ clean:
 	rm -rf $(SYNTH_DIR) $(OUT_DIR) $(VIEW_DIR) $(STAMP_DIR) $(FLOW_WORK)
 
 include eco/eco.mk
+include eco/release.mk

@@ -17,6 +17,20 @@ gds   = "build/r12/rauma_src/final.gds"
 # have no meaning here. What a chip team keeps from release 1.1, the
 # outline, the pins and the ports, is frozen instead.
 
+# ---------------------------------------------------------------- second bench
+
+# The system bench allows twelve runs, so the runs of release 1.2's repairs
+# that do not fit are a second bench of the same top and files.
+[[extra_bench]]
+top       = "rauma_tb"
+files     = ["build/r12/src/tb/rauma_sample_pkg.sv", "build/r12/src/tb/rauma_scoreboard.sv",
+             "build/r12/src/tb/rauma_fabric.sv", "build/r12/src/tb/rauma_axil_master.sv",
+             "build/r12/src/tb/rauma_tap_driver.sv", "build/r12/src/tb/rauma_tb.sv"]
+inc       = []
+defines   = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=lane_cycles", "+test=windows", "+test=reset_ready", "+test=reset_enables", "+test=jumps"]
+
 # ---------------------------------------------------------------- modes
 
 [[mode]]

@@ -86,13 +86,8 @@
       "+test=resets",
       "+test=mute",
       "+test=registers",
-      "+test=lane_cycles",
       "+test=kernel_frame",
-      "+test=crossings",
-      "+test=windows",
-      "+test=reset_ready",
-      "+test=reset_enables",
-      "+test=jumps"
+      "+test=crossings"
     ],
     "defines": [
       "FUNCTIONAL"

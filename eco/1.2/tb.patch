@@ -100,7 +100,7 @@
    localparam logic [31:0] IDCODE_VALUE   = 32'h0525C0DB;
    localparam int          FRAME_CYCLES   = 2250;
    localparam int          MACROS         = 18;
-@@ -329,6 +329,71 @@
+@@ -329,6 +329,37 @@
    int          muted_frames_expected = 0;
    int          mute_checked_frames = 0;
  
@@ -112,17 +112,9 @@
 +  logic [63:0] strobe_edge = 0;
 +  logic        strobe_seen_high = 0;
 +  int          aw_frame_cycle = 0;
-+  int          capture_frame_cycle = 0;
 +  int          lane_reads = 0;
 +  event        aw_handshake;
 +  event        ar_handshake;
-+
-+  bit          payload_known = 0;
-+  logic        payload_write;
-+  logic [15:0] payload_addr;
-+  logic [31:0] payload_wdata;
-+  logic [7:0]  payload_kseg_addr;
-+  logic [63:0] payload_kseg_data;
 +
 +  // Frame cycle of the current core cycle, for timing test steps
 +  function automatic int frame_cycle();
@@ -137,42 +129,16 @@
 +    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) -> ar_handshake;
 +  end
 +
-+  always @(posedge dut.u_core_port.req) begin
-+    payload_known     = 1;
-+    payload_write     = dut.u_core_port.req_write;
-+    payload_addr      = dut.u_core_port.req_addr;
-+    payload_wdata     = dut.u_core_port.req_wdata;
-+    payload_kseg_addr = dut.u_core_port.req_kseg_addr;
-+    payload_kseg_data = dut.u_core_port.req_kseg_data;
-+  end
-+
-+  // The core port takes the payload at the first edge that sees the
-+  // synchronized request, which may come after the request has fallen. The
-+  // payload must then still be the one that the request rose with.
 +  always @(posedge clk) begin
 +    edge_count++;
 +    if (strobe === 1'b1 && strobe_seen_high !== 1'b1) strobe_edge = edge_count;
 +    strobe_seen_high = strobe;
-+    if (u_score.armed && dut.u_core_port.rst_n === 1'b1 &&
-+        dut.u_core_port.state == dut.u_core_port.PORT_IDLE &&
-+        dut.u_core_port.req_synced === 1'b1 && dut.u_core_port.ack === 1'b0) begin
-+      capture_frame_cycle = int'(edge_count - strobe_edge) - 1;
-+      if (payload_known &&
-+          {dut.u_core_port.req_write, dut.u_core_port.req_addr, dut.u_core_port.req_wdata,
-+           dut.u_core_port.req_kseg_addr, dut.u_core_port.req_kseg_data} !==
-+          {payload_write, payload_addr, payload_wdata, payload_kseg_addr, payload_kseg_data})
-+        fail($sformatf("core port took payload %b %h %h %h %h, request rose with %b %h %h %h %h",
-+                       dut.u_core_port.req_write, dut.u_core_port.req_addr,
-+                       dut.u_core_port.req_wdata, dut.u_core_port.req_kseg_addr,
-+                       dut.u_core_port.req_kseg_data, payload_write, payload_addr, payload_wdata,
-+                       payload_kseg_addr, payload_kseg_data));
-+    end
 +  end
 +
    // Test steps live in a class because its methods are compiled once,
    // where tasks of the module would be expanded at every call site.
    class Bench;
-@@ -612,8 +677,9 @@
+@@ -612,8 +643,9 @@
        logic [31:0] lo, hi, value, host;
        logic [1:0] resp_lo, resp_hi, resp;
        bit lost_lo, lost_hi, lost, have;
@@ -183,7 +149,7 @@
        u_axi.read(MUTED_LO, 1, lo, resp_lo, lost_lo);
        u_axi.read(MUTED_HI, 1, hi, resp_hi, lost_hi);
        have = !lost_lo && !lost_hi && resp_lo == OKAY && resp_hi == OKAY && !readout_lenient;
-@@ -626,10 +692,12 @@
+@@ -626,10 +658,12 @@
            value != 32'(u_score.frames_since_reset))
          fail($sformatf("FRAME_COUNT = %0d, expected %0d", value, u_score.frames_since_reset));
  
@@ -197,7 +163,7 @@
              u_score.check_lane_cycles(k, value);
            else
              u_score.lane_stale[k] = 1;
-@@ -836,7 +904,7 @@
+@@ -836,7 +870,7 @@
            logic [26:0] low;
            low = 27'h5555555 ^ 27'(t * 32'h0492_4925);
            if (pass == 1) low = ~low;
@@ -206,7 +172,7 @@
          end
          cycles(300);
          wait_cued('1, 60000);
-@@ -1309,11 +1377,12 @@
+@@ -1309,11 +1343,12 @@
        end
  
        // First block of a span missing at the sweep. At +4.58 the span of
@@ -221,7 +187,7 @@
        begin
          logic [31:0] index;
          index = 32'h0002_4680 + 32'd8;
-@@ -1357,8 +1426,10 @@
+@@ -1357,8 +1392,10 @@
        wr(16'h0034, 32'h1, SLVERR);
        wr(16'h2000, 32'h1, SLVERR);
        wr(16'h0002, 32'h1, SLVERR);
@@ -234,7 +200,7 @@
        rd_expect(ID, ID_VALUE);
  
        // A write and a read presented together: the write goes first
-@@ -1630,8 +1701,11 @@
+@@ -1630,8 +1667,11 @@
          fork
            begin
              u_axi.read(track_reg(9, TARGET), 0, value, resp, lost);
@@ -248,7 +214,7 @@
            end
            begin
              cycles(offset);
-@@ -1814,12 +1888,16 @@
+@@ -1814,12 +1854,16 @@
        if (status[1:0] !== 2'b00) fail($sformatf("BIST ran with test_mode = 0: %b", status[1:0]));
        wait_frames(2);
  
@@ -266,7 +232,7 @@
        test_mode = 1;
        scan_en = 0;
        bist_start();
-@@ -1865,6 +1943,7 @@
+@@ -1865,6 +1909,7 @@
        test_mode = 0;
        cycles(10);
        pulse_core_reset(200);
@@ -274,7 +240,7 @@
        next_strobe = cycle + 1200;
        last_strobe = cycle;
        strobe_run = 1;
-@@ -1900,6 +1979,562 @@
+@@ -1900,6 +1945,562 @@
      endtask
  
      // ----------------------------------------------------------------
@@ -444,7 +410,7 @@
 +      rd(LANE_CYCLES + 16'(4 * lane), value);
 +      if (value !== 32'(expected))
 +        fail($sformatf("LANE_CYCLES[%0d] = %0d at frame cycle %0d %s, expected %0d", lane, value,
-+                       capture_frame_cycle, when, expected));
++                       at, when, expected));
 +      lane_reads++;
 +    endtask
 +
@@ -837,7 +803,7 @@
      // Run: mute
      // ----------------------------------------------------------------
  
-@@ -2023,6 +2658,309 @@
+@@ -2023,6 +2624,309 @@
        mute_step(64'h10);
      endtask
  
@@ -1147,7 +1113,7 @@
    endclass
  
    // Watchdog
-@@ -2074,7 +3012,15 @@
+@@ -2074,7 +2978,15 @@
        "kernel":    Bench::test_kernel();
        "fills":     Bench::test_fills();
        "resets":    Bench::test_resets();

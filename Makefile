@@ -116,13 +116,18 @@ $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sha | $(RESULTS)/2_floorplan.odb
 
 MODES = func shift mbist
 
-# $(call report,STAGE,DB[,SPEF])
+# $(call report,STAGE,DB[,SPEF[,FAST_SPEF]])
+# With FAST_SPEF, each mode is timed at the fast corner as well, in a
+# session of its own.
 define report
 	@mkdir -p $(OUT_DIR)
 	for mode in $(MODES); do \
 	    STAGE=$(1) MODE=$$mode DB=$(2) $(if $(3),SPEF=$(3)) OUT=$(abspath $(OUT_DIR)) FLOW_DIR=$(CURDIR)/flow \
 	        $(call route_script,flow/report.tcl,$(OUT_DIR)/$(1)_$$mode.log) || exit 1; \
 	    cat $(OUT_DIR)/$(1)_$${mode}_summary.rpt; \
+	    $(if $(4),STAGE=$(1) MODE=$$mode CORNER=fast DB=$(2) SPEF=$(4) OUT=$(abspath $(OUT_DIR)) FLOW_DIR=$(CURDIR)/flow \
+	        $(call route_script,flow/report.tcl,$(OUT_DIR)/$(1)_$${mode}_fast.log) || exit 1; \
+	    cat $(OUT_DIR)/$(1)_$${mode}_fast_summary.rpt;) \
 	done
 endef
 
@@ -215,7 +220,7 @@ $(ECO_RESULTS)/6_eco.odb: $(STAMP_DIR)/eco.sha | $(OUT_DIR)/routed.gds
 	cp -p $$routed $(ECO_RESULTS)/6_eco_drc.rpt
 
 $(OUT_DIR)/final.gds: $(ECO_RESULTS)/6_eco.odb flow/report.tcl
-	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef)
+	$(call report,final,$(ECO_RESULTS)/6_eco.odb,$(ECO_RESULTS)/6_eco_slow.spef,$(ECO_RESULTS)/6_eco_fast.spef)
 	cp $(ECO_RESULTS)/6_eco.def $(ECO_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@

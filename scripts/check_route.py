@@ -6,12 +6,15 @@
 
 """Holds the routed layout's timing and router reports to signoff/pending.
 
-Negative setup or hold slack in any mode needs the pending row
-``rauma_src:slack``, and a router violation needs ``rauma_src:routing``.
-A missing report, a missing figure or a line that cannot be read fails.
+Negative setup or hold slack in any mode, at the slow or the fast corner,
+needs the pending row ``rauma_src:slack``, and a router violation needs
+``rauma_src:routing``. A missing report, a missing figure, a line that
+cannot be read or a mode and corner given twice fails.
 """
 
 import argparse
+import math
+import re
 import sys
 from pathlib import Path
 
@@ -29,6 +32,9 @@ SUMMARY_FIELDS = {
     "cell utilization of free area (%)": float,
 }
 
+# Liberty corner and mode, as in "fast_1p32V_m40C, mode func"
+CORNER_LINE = re.compile(r"(slow|fast)_\w+, mode \w+")
+
 
 def read_summary(path):
     figures = {}
@@ -40,11 +46,15 @@ def read_summary(path):
             raise ValueError(f"{path}:{number}: cannot read '{line}'")
         name = names[0]
         figures[name] = SUMMARY_FIELDS[name](line[len(name):].strip())
-    for name in ("stage", "setup WNS (ns)", "hold WNS (ns)"):
+        if isinstance(figures[name], float) and not math.isfinite(figures[name]):
+            raise ValueError(f"{path}:{number}: '{name}' is not a finite number")
+    for name in ("stage", "corner", "setup WNS (ns)", "hold WNS (ns)"):
         if name not in figures:
             raise ValueError(f"{path}: no '{name}'")
     if figures["stage"] != "final":
         raise ValueError(f"{path}: stage is '{figures['stage']}', not final")
+    if not CORNER_LINE.fullmatch(figures["corner"]):
+        raise ValueError(f"{path}: cannot read the corner '{figures['corner']}'")
     return figures
 
 
@@ -77,7 +87,7 @@ def main():
     try:
         keys = pending_keys(arguments.pending)
         violations = count_violations(arguments.drc)
-        summaries = {path: read_summary(path) for path in arguments.summaries}
+        summaries = [(path, read_summary(path)) for path in arguments.summaries]
     except (OSError, ValueError) as error:
         print(f"FAIL {error}")
         return 1
@@ -87,13 +97,20 @@ def main():
     if violations and "rauma_src:routing" not in keys:
         failures.append(f"{violations} router violations, not listed as rauma_src:routing")
 
-    # Slack in each mode
-    for path, figures in summaries.items():
+    # Slack in each mode and corner
+    seen = {}
+    for path, figures in summaries:
+        corner = figures["corner"]
+        if corner in seen:
+            failures.append(f"{path.name}: {corner} is given by {seen[corner].name} as well")
+        seen[corner] = path
         setup = figures["setup WNS (ns)"]
         hold = figures["hold WNS (ns)"]
-        print(f"{figures.get('corner', path.name)}: setup {setup:+.3f} ns, hold {hold:+.3f} ns")
-        if (setup < 0 or hold < 0) and "rauma_src:slack" not in keys:
-            failures.append(f"{path.name}: negative slack, not listed as rauma_src:slack")
+        print(f"{corner}: setup {setup:+.3f} ns, hold {hold:+.3f} ns")
+        for check, slack in (("setup", setup), ("hold", hold)):
+            if slack < 0 and "rauma_src:slack" not in keys:
+                failures.append(f"{path.name}: {check} slack {slack:+.3f} ns at {corner},"
+                                " not listed as rauma_src:slack")
 
     for failure in failures:
         print(f"FAIL {failure}")

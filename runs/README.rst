@@ -71,6 +71,12 @@ release            ECO       +0.170     0          +0.139     --        0      1
 1.1 rebuilt        ECO 1     +0.232     --         +0.021     --        0      --         --
 1.1 rebuilt        ECO 3     +0.217     --         +0.031     --        0      --         --
 1.1 rebuilt        final     +0.313     0          +0.031     --        0      153,721    3.10 mm2
+1.2 placer's pins  place     +0.289     0          -0.710     not run   --     142,145    --
+1.2 placer's pins  route     +0.310     0          -0.048     3,955     0      152,940    --
+1.2 placer's pins  ECO       +0.171     0          +0.032     --        0      153,087    --
+1.2 fixed pins     place     +0.267     0          -0.708     not run   --     142,422    2.93 mm2
+1.2 fixed pins     route     -0.702     -2.650     -0.010     6,338     0      153,759    3.10 mm2
+1.2 fixed pins     ECO       +0.091     0          +0.030     --        0      154,233    3.11 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 The ``1.1`` rows are the functional ECO of release 1.1 on the layout of
@@ -88,6 +94,12 @@ rebuild. ``1.1 rebuilt`` is the same flow in a clean clone of commit
 ``d3ff6b1``, whose patch no longer depends on the string hash order: its
 ``final`` row is release 1.1, judged by the whole sign-off run of record
 ``eco_1p1.rst``, section 8 (setup +0.318 ns, hold +0.028 ns by sign-off).
+
+The ``1.2`` rows are new layouts of release 1.2's patched RTL by release
+1.0's flow (record ``release_1p2.rst``). ``1.2 placer's pins`` let the pin
+placer choose, and moved the pins; ``1.2 fixed pins`` puts them where
+release 1.0 has them and is release 1.2. Their ``ECO`` rows give setup at
+the slow corner and hold at the fast one from the flow's final report.
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

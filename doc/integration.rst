@@ -390,3 +390,33 @@ hand-off views, with Liberty views of the shift mode for the chip's scan
 timing, are written by ``make eco-views`` and checked by ``make
 eco-views-check``. They replace release 1.0's views; the pins and outline
 do not change.
+
+12  Release 1.2
+===============
+
+Release 1.2 changes behaviour at the ports and registers only where release
+1.1 disagreed with the Rauma-SRC Specification or Interface (Rauma-SRC
+Interface, section 8). Three of the changes concern the chip directly.
+``fill_tready`` is 0 while the core is in reset and rises at the third
+rising edge of ``clk`` after ``rst_n`` rises. After a core reset the block
+requests no fill until the host locates a track. REVISION reads 0x00000102.
+Ports, pins, pin order, outline, clocks and port budgets are those of
+releases 1.0 and 1.1.
+
+Release 1.2 is a new layout of the patched RTL by release 1.0's flow, with
+release 1.0's pin places. Every cell is placed anew, so the insertion delay
+and skew of each register differ from release 1.1's, and the hand-off views
+of release 1.1 must be replaced by release 1.2's (``make release/views`` in
+``build/r12/views``). The port-register skew of ``clk`` is 0.252 ns at the
+slow corner by sign-off's measure, within the limit of section 2.
+Full-load power is 137.6 mW against release 1.1's 136.4 mW at the typical
+corner, about one percent more, and the rail currents of the Rauma-SRC
+Power, IR Drop and Clock Figures rise by as much. The worst static drop at
+full load is 6.72 mV (0.56 %) on VDD (``make release/power``).
+
+Release 1.2's whole sign-off run passed every check, with setup slack
++0.290 ns and hold slack +0.024 ns in every mode and corner, and DRC, LVS
+and antenna clean (Release 1.2: Repair and Layout Record, section 3). Its
+mutant draw passes only with the second bench of the repair runs, which a
+run with the release bars does not count, and the run has not been repeated
+from a clean clone.

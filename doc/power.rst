@@ -348,3 +348,29 @@ Port-register skew, ``clk_core``, slow      0.236 ns        0.222 ns        0.5 
 The 32 count registers and their clock buffers add about 0.1 mW at full
 load, since the count is clocked only behind the muted mask's gate. The
 skew is this section's measure of section 5.3, not sign-off's.
+
+9  Release 1.2
+==============
+
+``make release/power`` measured the new layout of release 1.2 with its
+patched bench, after its whole sign-off run. The method, limits and checks
+are those of sections 1 to 6, and every check passed. The figures are given
+below beside those of release 1.1.
+
+==========================================  ==============  ==============  ========
+Figure                                      Release 1.1     Release 1.2     Limit
+==========================================  ==============  ==============  ========
+Full-load power, cells and SRAMs (mW)       136.4           137.6           --
+Idle cell power, of full load               13.97 %         13.83 %         15 %
+Partial-load cell power, of full load       20.40 %         20.62 %         25 %
+Mean SRAM enable duty, partial load         3.06 %          3.05 %          6 %
+SRAM enables at idle outside host access    none            none            none
+Static IR drop at full load, VDD            0.56 %          0.56 %          1.6 %
+Static IR drop at 1.25 x full load, VDD     0.69 %          0.70 %          2 %
+Mean insertion delay, ``clk_core``, slow    --              2.499 ns        --
+Port-register skew, ``clk_core``, slow      0.222 ns        0.332 ns        0.5 ns
+==========================================  ==============  ==============  ========
+
+Every cell of release 1.2 is placed anew, so the clock tree is new as well.
+The skew is this section's measure of section 5.3; sign-off measures
+0.252 ns on the same layout.

@@ -31,3 +31,19 @@ rauma_src-1.1,setup_slack_ns,0.318312
 rauma_src-1.1,synth_cells,119793
 rauma_src-1.1,timed_endpoints,275713
 rauma_src-1.1,wire_length_um,1.22519e+07
+rauma_src-1.2,bench_lane_cycles,1536
+rauma_src-1.2,bench_latency_cycles,1698
+rauma_src-1.2,bench_partial_enable_permille,28
+rauma_src-1.2,cell_area_um2,3.10853e+06
+rauma_src-1.2,core_area_um2,9.2375e+06
+rauma_src-1.2,die_area_um2,9.65296e+06
+rauma_src-1.2,excepted_endpoints,120762
+rauma_src-1.2,exceptions,16
+rauma_src-1.2,hold_slack_ns,0.023927
+rauma_src-1.2,max_delays_ns,9.259
+rauma_src-1.2,period_ns,9.259
+rauma_src-1.2,power_mw,66.4947
+rauma_src-1.2,setup_slack_ns,0.290315
+rauma_src-1.2,synth_cells,120496
+rauma_src-1.2,timed_endpoints,277714
+rauma_src-1.2,wire_length_um,1.27067e+07

@@ -166,3 +166,47 @@ passed; open: mutants, goals``, with setup slack +0.318 ns, hold slack
 under ``rauma_src-1.1``, beside release 1.0's, and the record is
 ``eco_1p1.rst``, section 8. An earlier run on a layout that does not
 rebuild ended the same way (section 6 of that record).
+
+Release 1.2
+-----------
+
+The first whole run of ``signoff/rauma_src-1.2.toml``, at commit
+``4a12a13``, was stopped after its ``design`` check failed: the bench had
+17 runs against the limit of twelve, and its payload assertion reached
+inside the design at 21 places. The assertion moved to a unit bench
+(``make release-payload``) and five repair runs to a second bench of the
+same top, at commit ``002c2b7``.
+
+The second run, ``signoff run signoff/rauma_src-1.2.toml --record --out
+build/r12/signoff`` at commit ``002c2b7`` on the layout of ``make
+release-layout``, took 68 minutes and ended::
+
+    SIGNOFF PASS rauma_src-1.2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==================================  ===========================================
+Figure                              Value
+==================================  ===========================================
+Setup slack, worst mode and corner  +0.290 ns (func and mbist, slow)
+Hold slack, worst mode and corner   +0.024 ns (func and mbist, fast)
+Port-register skew, clk_core        0.252 ns (slow), against 0.5 ns
+Clock slew, typical corner          111 ps, against 150 ps
+Static IR drop                      0.27 % (3.23 mV, VDD) at 66.5 mW
+Router and DRC violations           0, 0
+LVS                                 pass, the kit's SRAMs as black boxes
+Electrical limits                   28 of 28 items pass
+Lines, branches covered             98.7 %, 98.4 %
+Mutants caught, all modules         26 of 30, 25 by the bench alone
+Mutants caught, control logic       17 of 20
+Frozen outline, pins and ports      4 of 4 items pass
+==================================  ===========================================
+
+The worst setup path runs from the gatherer's frame counter to an output
+data register, and the worst hold path from lane 6's sample write data
+register to its sample cache. The mutant draw counts the second bench,
+which caught one mutant (number 5, in ``+test=reset_enables``) that the
+bench's twelve runs miss. The survivors are the kinds that survive in
+releases 1.0 and 1.1: the span offset compare of the fetch predictor, two
+never-reset flops that the running clock clears inside every reset, and the
+inverted clock of track 41's target gate (``runs/mutants.rst``). The run's
+notes are those of release 1.1's run. Its figures stand in ``signoff.csv``
+under ``rauma_src-1.2``, and the record is ``release_1p2.rst``.

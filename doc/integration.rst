@@ -407,7 +407,9 @@ Release 1.2 is a new layout of the patched RTL by release 1.0's flow, with
 release 1.0's pin places. Every cell is placed anew, so the insertion delay
 and skew of each register differ from release 1.1's, and the hand-off views
 of release 1.1 must be replaced by release 1.2's (``make release/views`` in
-``build/r12/views``). The port-register skew of ``clk`` is 0.252 ns at the
+``build/r12/views``, checked by ``make release/views-check``). Their
+Liberty views model the func mode only; release 1.1's shift-mode views have
+no release 1.2 counterpart, so the chip times scan shift from the netlist. The port-register skew of ``clk`` is 0.252 ns at the
 slow corner by sign-off's measure, within the limit of section 2.
 Full-load power is 137.6 mW against release 1.1's 136.4 mW at the typical
 corner, about one percent more, and the rail currents of the Rauma-SRC

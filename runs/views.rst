@@ -254,3 +254,33 @@ and the slow view given in place of the fast one, in func and in shift
 mode. The clock figures of both corners and the LEF's pin groups passed
 as well. The shift views cover the scan ports as the shift SDC times them;
 their shift arcs were not compared with a scan timing run of a chip.
+
+7  Release 1.2
+==============
+
+``make release/views`` wrote release 1.2's views into ``build/r12/views``
+and the hand-off SDCs into ``constraints/handoff-1.2``, and ``make
+release/views-check`` passed. The views are those of ``make views``: the
+Liberty views model the func mode only, and the shift-mode views that
+release 1.1 added (section 6) were not written for release 1.2. The hand-off
+SDCs time the layout as the project's constraints do at every endpoint,
+within 1.1 ps. The worst slacks are given below in ns.
+
+=====  ======  ==========  ==========  =========  ==========
+Mode   Corner  Setup       Hold        Endpoints  Largest
+                                                  difference
+=====  ======  ==========  ==========  =========  ==========
+func   slow    +0.0936     +0.0680     92,613     0.0010
+func   fast    +3.2332     +0.0299     92,613     0.0011
+shift  slow    +1.8723     +0.0681     92,610     0.0010
+shift  fast    +4.4303     +0.0299     92,610     0.0011
+mbist  slow    +0.0936     +0.0680     92,610     0.0010
+mbist  fast    +3.2332     +0.0299     92,610     0.0011
+=====  ======  ==========  ==========  =========  ==========
+
+At the ports each view agrees with flat timing at its own corner within
+26 ps, but for the recovery bounds of the three reset inputs, which are
+optimistic as in the earlier releases, up to 2.34 ns for ``rst_n`` at the
+slow corner. The clock figures of both corners and the LEF's pin groups
+passed. The broken inputs of ``make views-check-bad`` were not run on
+release 1.2's views.

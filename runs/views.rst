@@ -282,5 +282,7 @@ At the ports each view agrees with flat timing at its own corner within
 26 ps, but for the recovery bounds of the three reset inputs, which are
 optimistic as in the earlier releases, up to 2.34 ns for ``rst_n`` at the
 slow corner. The clock figures of both corners and the LEF's pin groups
-passed. The broken inputs of ``make views-check-bad`` were not run on
-release 1.2's views.
+passed. Both broken inputs of ``make release/views-check-bad`` were caught:
+the func SDC without the bound from ``clk_ctrl`` to ``clk_core`` (1.41 ns at
+``u_core_port.u_req_sync.first_stage``), and the slow view given in place
+of the fast one (input setup of ``fill_tdata`` off by up to 0.81 ns).

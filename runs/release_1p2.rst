@@ -151,4 +151,11 @@ Static IR drop                 --                  0.27 %
 The mutant draw caught 26 of 30 with both benches, and 25 with the
 bench's twelve runs alone. Mutant 5 was caught only by the second bench's
 ``reset_enables`` run. No run with ``--release``, where the second bench
-does not count, and no repeat from a clean clone were made.
+does not count, was made.
+
+``.ci/run`` ran in a clean clone of commit ``8a2e823`` with an empty build
+folder and an empty HOME, and ended ``25 passed, 0 failed`` after 58
+minutes of steps. Its flow rebuilt release 1.2's layout byte for byte: the
+final DEF and the ECO's netlist have the same SHA-256 as the layout that
+sign-off judged. The whole sign-off run and ``make release/power`` were not
+repeated in that clone.

@@ -235,7 +235,7 @@ Address             Register              Type  Where  Content
 0x0024              KSEG_READ             WO    core   any write reads the segment from lane 0
 0x0028              KSEG_RDLO             RO    local  segment bits [31:0] of the last KSEG_READ
 0x002C              KSEG_RDHI             RO    local  segment bits [63:32] of the last KSEG_READ
-0x0030              REVISION              RO    local  0x00000102, release 1.2
+0x0030              REVISION              RO    local  0x00000103, release 1.3
 0x0040              MUTED_LO              RO    core   bit t: track t muted in the last frame
 0x0044              MUTED_HI              RO    core   bit t: track 32+t muted in the last frame
 0x0048              CUED_LO               RO    core   bit t: track t cued
@@ -312,11 +312,11 @@ The other registers are defined as follows.
 - MUTED_FRAMES counts the frames since the core reset that ended with at
   least one muted track. It changes at cycle 1,696 with MUTED_LO and
   MUTED_HI and saturates at 2^32 - 1.
-- REVISION reads 0x00000102, major release 1 in bits [15:8] and minor release
-  2 in bits [7:0]. Release 1.1 reads 0x00000101. Release 1.0 has no register
-  at 0x0030 and answers a read there with SLVERR and 0, so software tells it
-  apart by that read. REVISION is local, so it is answered during a core
-  reset and during BIST.
+- REVISION reads 0x00000103, major release 1 in bits [15:8] and minor release
+  3 in bits [7:0]. Releases 1.1 and 1.2 read 0x00000101 and 0x00000102.
+  Release 1.0 has no register at 0x0030 and answers a read there with SLVERR
+  and 0, so software tells it apart by that read. REVISION is local, so it is
+  answered during a core reset and during BIST.
 - FRAME_COUNT counts accepted strobes at cycle 0 and wraps at 2^32.
 - MEM_ENABLES is the sum over the 18 macros of the core cycles in which the
   macro's functional enable was high, from one accepted strobe to the next.
@@ -511,9 +511,20 @@ m       Macro            Instance
 8  Releases
 ===========
 
-This document describes release 1.2. Release 1.2 differs from release 1.1 in
-the behaviour listed below, and ports, protocols and timing are otherwise
-the same.
+This document describes release 1.3. Release 1.3 differs from release 1.2
+only in the behaviour listed below.
+
+=================================  =============================================  =============================================
+Item                               Release 1.2                                    Release 1.3
+=================================  =============================================  =============================================
+Jump with a ramp of 0 into the     can mute the track until the block that the    not muted, as from every other ratio
+other direction from beyond 1.0    window lacks is valid
+either way
+REVISION, 0x0030                   0x00000102                                     0x00000103
+=================================  =============================================  =============================================
+
+Release 1.2 differs from release 1.1 in the behaviour listed below, and
+ports, protocols and timing are otherwise the same.
 
 =================================  =============================================  =============================================
 Item                               Release 1.1                                    Release 1.2

@@ -43,7 +43,7 @@ Core clock / control clock / TCK               108 / 54 / 20 MHz    target
 Lane time, full load                           1,536 cycles         derived (section 5.2), limit 1,536
 Strobe to last beat                            1,697 cycles         derived (section 5.2), limit 1,700
 Sample-cache read path slack, slow corner      0.88 ns              estimate from the kit's Liberty
-Fill lead at 8x against L_MAX                  9,000 / 1,024 cyc.   derived (section 7.3)
+Fill lead at 8x against L_MAX                  4,500 / 1,024 cyc.   derived (section 7.3)
 Mean SRAM enable duty, partial load            3.0 %                derived (section 6.3), limit 6 %
 Macro area                                     2.96 mm2             kit LEF
 Cells, synthesized / placed                    119,789 / 141,907    measured (section 3)
@@ -454,23 +454,19 @@ enabled macros of that kind.
 Blocks are 32 samples. Block b holds samples 32b to 32b+31 of its track, b is
 27 bits and wraps modulo 2^27, and block b lives in slot b mod 8. A track's
 window is the eight blocks lo to lo+7. With c = i0 >> 5 and o = i0 mod 32
-from the track's position, lo is placed as follows.
+from the track's position, lo = c - 4 if o < 16 and lo = c - 3 if o >= 16,
+at every ratio.
 
-- r' < -65,536 (reverse faster than 1.0): lo = c - 4.
-- r' > +65,536 (forward faster than 1.0): lo = c - 3.
-- -65,536 <= r' <= +65,536: lo = c - 4 if o < 16, and lo = c - 3 if o >= 16.
-
-Faster than 1.0 the window keeps three blocks behind travel and four ahead.
-From -1.0 to +1.0 it keeps four blocks below the current one while the
-position is in the block's lower half, and four above it in the upper half.
-The frame that applies a jump computes the span from p', which lies r' from
-the position that placed the window. From there a span at -8.0 reaches block
-c - 4 only for o <= 6, and one at +8.0 reaches block c + 4 only for o >= 24,
-so a jump with a ramp of 0 from any ratio from -1.0 to +1.0 to any target
-finds its span in a cued window and is not muted.
-A jump into the other direction from a ratio beyond 1.0 either way can need
-a block that the window does not hold, and the track is then muted until the
-block is valid.
+The window keeps four blocks below the current one while the position is in
+the block's lower half, and four above it in the upper half, so its first
+and its last sample each lie at least 112 samples from i0. The frame that
+follows computes its span from a position at most 8 samples from i0, since
+\|r'\| <= 8.0 whatever target a commit applies, and the span reaches at most
+96 samples from that position (h <= 96), so at most 104 samples from i0. A
+span at -8.0 reaches block c - 4 only for o <= 6, and one at +8.0 reaches
+block c + 4 only for o >= 24. The window placed at one sweep therefore holds
+the span of the next at every ratio, and a track whose window is cued is not
+muted by a jump with a ramp of 0 from any ratio to any target.
 
 The span of a computed track is samples base to base+N-1. With h <= 96 it
 always lies in blocks c-3 to c+3, so it is inside the window computed from the
@@ -513,16 +509,23 @@ Interface, section 2.
 7.3  Fill latency at 8x
 -----------------------
 
-At +8 the window holds one block ahead of the farthest block that the span can
-need (c+4 against c+3). A new block is requested when the position enters a
-block, at most 7 samples into it, and is first needed when the position
-enters the next block. That is at least 25 samples of travel, which takes 4
-frames at 8 samples per frame, 9,000 cycles at the nominal strobe period. The
-fabric's longest fill latency L_MAX is 1,024 cycles. Adding the wait in the
-round robin (at most 64 requests), the 8 beats and the 16 word writes, the
-block is valid more than 7,500 cycles before it is needed, and more than
-5,500 cycles at the shortest frame of 1,696 cycles. Reverse at -8 is the same
-by symmetry. At full load the fill traffic is 16 blocks per frame. The block
+At +8 block c + 4 enters the window at the sweep whose position has passed
+the middle of block c, at most 23 samples into it, and is first needed by
+the span of the frame whose position lies in block c + 1.
+That is at least 9 samples of travel after the sweep that placed it, which
+takes 2 frames at 8 samples per frame: 4,500 cycles at the nominal strobe
+period and 3,392 cycles at the shortest frame of 1,696 cycles. Reverse at -8
+is the same by symmetry, with at least 10 samples of travel. At any other
+ratio, and after a jump, a block that enters the window is needed no sooner,
+since the window follows the position alone and the position moves at most
+8 samples a frame. The fabric's longest fill latency L_MAX is 1,024 cycles,
+counted with ``fill_tready`` at 1. Adding the wait in the round robin (at
+most 64 requests of about four cycles each while the fabric takes them at
+once), the cycles in which ``fill_tready`` is low for the fills ahead (about
+400 at full load, below) and the 16 word writes, a block is valid about
+1,700 cycles after its request at the latest: more than 2,700 cycles before
+it is needed at the nominal strobe period, and more than 1,600 cycles at the
+shortest frame. At full load the fill traffic is 16 blocks per frame. The block
 takes at most one beat every third core cycle, because it holds
 ``fill_tready`` low while it writes a beat's two words, so 16 blocks offered
 back to back take about 400 of the 2,250 cycles of the fill port.
@@ -970,3 +973,31 @@ reset and holds the kernel from the start of a frame that computes a track
 until its FRAME event. Each lane front copies its tap span to LANE_CYCLES at
 the next frame start, and the enable monitor latches its first sum at the
 second accepted strobe.
+
+12.5  Release 1.3
+-----------------
+
+Release 1.3 repairs release 1.2's window placement. Release 1.2 placed the
+window by the position's half of the block only from -1.0 to +1.0, and by the
+direction of travel beyond 1.0 either way (lo = c - 3 forward, lo = c - 4 in
+reverse). Its ports, outline and pins are those of release 1.2, and the
+differences that the ports and registers show are listed below.
+
+=============================  ==========================================  ==========================================
+Item                           Release 1.2                                 Release 1.3
+=============================  ==========================================  ==========================================
+Jump with a ramp of 0 into     can mute the track until the block that     not muted (section 7.1)
+the other direction from       the window lacks is valid
+beyond 1.0 either way
+REVISION                       0x00000102                                  0x00000103
+=============================  ==========================================  ==========================================
+
+12.6  Implementation of release 1.3
+-----------------------------------
+
+Release 1.3 is a third patch of the RTL and of the testbench, applied after
+the patches of releases 1.1 and 1.2 to a copy at build time. The fetch
+predictor places every window by the position's half of the block, and the
+ratio now sets only the direction of the request order. The patched RTL goes
+through the flow of release 1.0 unchanged, as for release 1.2, with the same
+floorplan, macro and pin placement, power grid, scan and timing ECO.

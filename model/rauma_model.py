@@ -13,7 +13,6 @@ SEGMENTS = 256
 BLOCK_SAMPLES = 32
 SLOTS = 8
 RATIO_MAX = 1 << 19
-UNITY = 1 << 16
 COUNTER_MAX = (1 << 32) - 1
 REVISION = {(1, 0): None, (1, 1): 0x00000101}
 
@@ -180,21 +179,16 @@ def track_output(table, track, position, ratio, sample_of=None):
 # Fetch window
 # ----------------------------------------------------------------
 
-def window_low(index, ratio):
-    """Four blocks behind below -1.0, three above +1.0, else by the offset."""
+def window_low(index):
+    """Four blocks below the current one in its lower half, four above in its upper half."""
     index = wrap(index, 32)
     current = index >> 5
-    if ratio < -UNITY:
-        behind = 4
-    elif ratio > UNITY:
-        behind = 3
-    else:
-        behind = 4 if index % BLOCK_SAMPLES < BLOCK_SAMPLES // 2 else 3
+    behind = 4 if index % BLOCK_SAMPLES < BLOCK_SAMPLES // 2 else 3
     return wrap(current - behind, 27)
 
 
-def window_blocks(index, ratio):
-    low = window_low(index, ratio)
+def window_blocks(index):
+    low = window_low(index)
     return [wrap(low + k, 27) for k in range(SLOTS)]
 
 

@@ -133,57 +133,66 @@ def test_samples():
 
 def test_window():
     # 1000 is sample 8 of block 31, 1008 is sample 16
-    assert rm.window_low(1000, 65537) == 28
-    assert rm.window_low(1000, 65536) == 27
-    assert rm.window_low(1000, 0) == 27
-    assert rm.window_low(1000, -65536) == 27
-    assert rm.window_low(1000, -65537) == 27
-    assert rm.window_low(1007, 0) == 27
-    assert rm.window_low(1008, 0) == 28
-    assert rm.window_low(1008, 65536) == 28
-    assert rm.window_low(1008, -65536) == 28
-    assert rm.window_low(1008, -65537) == 27
-    assert rm.window_low(1023, 524288) == 28
-    assert rm.window_low(992, -524288) == 27
-    assert rm.window_blocks(5, 0) == [134217724, 134217725, 134217726, 134217727, 0, 1, 2, 3]
-    assert rm.window_blocks(20, 0) == [134217725, 134217726, 134217727, 0, 1, 2, 3, 4]
+    assert rm.window_low(1000) == 27
+    assert rm.window_low(1007) == 27
+    assert rm.window_low(1008) == 28
+    assert rm.window_low(1023) == 28
+    assert rm.window_low(992) == 27
+    assert rm.window_blocks(5) == [134217724, 134217725, 134217726, 134217727, 0, 1, 2, 3]
+    assert rm.window_blocks(20) == [134217725, 134217726, 134217727, 0, 1, 2, 3, 4]
     assert rm.span_blocks(977, 48) == [30, 31, 32]
     assert rm.span_blocks(905, 192) == [28, 29, 30, 31, 32, 33, 34]
     assert rm.span_blocks(4294967278, 48) == [134217727, 0]
-    assert rm.span_held(977, 48, set(rm.window_blocks(1000, 65536)))
-    assert not rm.span_held(905, 192, set(rm.window_blocks(1000 + 96, 65536)))
+    assert rm.span_held(977, 48, set(rm.window_blocks(1000)))
+    assert not rm.span_held(905, 192, set(rm.window_blocks(1000 + 96)))
 
 
-def jump_held(position, ratio, target):
+def jump_held(position, target):
     """Span of the frame that jumps to target, against the window of position."""
-    window = set(rm.window_blocks(position >> 16, ratio))
+    window = set(rm.window_blocks(position >> 16))
     desc = rm.Descriptor(position + target, target)
     return rm.span_held(desc.base, desc.taps, window)
 
 
 def test_window_jumps():
-    # Stopped at sample 2 of block 31 into -8.0 needs block 27
+    # Sample 2 of block 31 into -8.0 needs block 27
     desc = rm.Descriptor((994 << 16) - 524288, -524288)
     assert rm.span_blocks(desc.base, desc.taps)[0] == 27
-    assert jump_held(994 << 16, 0, -524288)
-    # Reverse at -1.0, sample 24 of block 31, into +8.0 needs block 35
+    assert jump_held(994 << 16, -524288)
+    # Sample 24 of block 31 into +8.0 needs block 35
     desc = rm.Descriptor((1016 << 16) + 524288, 524288)
     assert rm.span_blocks(desc.base, desc.taps)[-1] == 35
-    assert jump_held(1016 << 16, -65536, 524288)
+    assert jump_held(1016 << 16, 524288)
 
-    # Every offset and fraction, from -1.0 to +1.0 into -8.0 to +8.0
-    ratios = [-65536, -65535, -32768, -1, 0, 1, 32768, 65535, 65536]
-    targets = [-524288, -491521, -262144, -65537, 0, 65537, 262144, 360448, 524287, 524288]
+    # A window placed by travel beyond 1.0 alone misses both
+    forward = {rm.wrap(31 - 3 + k, 27) for k in range(rm.SLOTS)}
+    reverse = {rm.wrap(31 - 4 + k, 27) for k in range(rm.SLOTS)}
+    desc = rm.Descriptor((994 << 16) - 524288, -524288)
+    assert not rm.span_held(desc.base, desc.taps, forward)
+    desc = rm.Descriptor((1016 << 16) + 524288, 524288)
+    assert not rm.span_held(desc.base, desc.taps, reverse)
+
+    # Every offset and fraction into every tap count and edge target
+    targets = [-524288, -491521, -262144, -65537, -65536, -1, 0, 1, 65536, 65537,
+               262144, 360448, 524287, 524288]
     for offset in range(rm.BLOCK_SAMPLES):
         for fraction in (0, 0x8000, 0xFFFF):
             position = (((1 << 32) - 64 + offset) << 16) | fraction
-            for ratio in ratios:
-                for target in targets:
-                    assert jump_held(position, ratio, target), (offset, fraction, ratio, target)
+            for target in targets:
+                assert jump_held(position, target), (offset, fraction, target)
 
-    # Beyond 1.0 a jump into the other direction can still miss
-    assert not jump_held(994 << 16, 65537, -524288)
-    assert not jump_held(1016 << 16, -65537, 524288)
+
+def test_window_lead():
+    # A block that enters the window is not in the span of the next frame,
+    # so its fill has two sweeps. Integer steps of up to 8 samples, widest span.
+    for start in range((1 << 32) - 96, (1 << 32) + 32):
+        for step in range(-8, 9):
+            before = set(rm.window_blocks(start))
+            placed = rm.wrap(start + step, 32)
+            entered = set(rm.window_blocks(placed)) - before
+            for next_step in range(-8, 9):
+                desc = rm.Descriptor(rm.wrap(placed + next_step, 32) << 16, 524288)
+                assert not entered & set(rm.span_blocks(desc.base, desc.taps)), (start, step, next_step)
 
 
 # ----------------------------------------------------------------

@@ -374,3 +374,28 @@ Port-register skew, ``clk_core``, slow      0.222 ns        0.332 ns        0.5 
 Every cell of release 1.2 is placed anew, so the clock tree is new as well.
 The skew is this section's measure of section 5.3; sign-off measures
 0.252 ns on the same layout.
+
+10  Release 1.3
+===============
+
+``make release/power`` measured the new layout of release 1.3 with its
+patched bench. The method, limits and checks are those of sections 1 to 6,
+and every check passed. The figures are given below beside those of
+release 1.2.
+
+==========================================  ==============  ==============  ========
+Figure                                      Release 1.2     Release 1.3     Limit
+==========================================  ==============  ==============  ========
+Full-load power, cells and SRAMs (mW)       137.6           138.1           --
+Idle cell power, of full load               13.83 %         14.06 %         15 %
+Partial-load cell power, of full load       20.62 %         20.76 %         25 %
+Mean SRAM enable duty, partial load         3.05 %          3.05 %          6 %
+SRAM enables at idle outside host access    none            none            none
+Static IR drop at full load, VDD            0.56 %          0.56 %          1.6 %
+Static IR drop at 1.25 x full load, VDD     0.70 %          0.70 %          2 %
+Mean insertion delay, ``clk_core``, slow    2.499 ns        2.837 ns        --
+Port-register skew, ``clk_core``, slow      0.332 ns        0.290 ns        0.5 ns
+==========================================  ==============  ==============  ========
+
+Release 1.3 is placed anew as well, so its clock tree differs from release
+1.2's.

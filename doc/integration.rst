@@ -422,3 +422,32 @@ and antenna clean (Release 1.2: Repair and Layout Record, section 3). Its
 mutant draw passes only with the second bench of the repair runs, which a
 run with the release bars does not count, and the run has not been repeated
 from a clean clone.
+
+13  Release 1.3
+===============
+
+Release 1.3 changes one behaviour at the ports and registers (Rauma-SRC
+Interface, section 8). A jump with a ramp of 0 into the other direction
+from a ratio beyond 1.0 either way no longer mutes a track whose window is
+cued, and REVISION reads 0x00000103. The fetch predictor requests a block
+two sweeps before a span can need it at 8x, where release 1.2 requested it
+four sweeps ahead in steady travel, so the fabric's L_MAX of 1,024 cycles
+leaves less margin than before (Rauma-SRC Specification, section 7.3).
+Ports, pins, pin order, outline, clocks and port budgets are those of
+releases 1.0 to 1.2.
+
+Release 1.3 is a new layout of the patched RTL by release 1.0's flow, with
+release 1.0's pin places, so its hand-off views replace release 1.2's
+(``make release/views`` in ``build/r13/views``, checked by ``make
+release/views-check``). As for release 1.2, the Liberty views model the
+func mode only, and the chip times scan shift from the netlist. The
+port-register skew of ``clk`` is 0.262 ns at the slow corner by sign-off's
+measure. Full-load power is 138.1 mW at the typical corner, and the worst
+static drop at full load is 6.76 mV (0.56 %) on VDD (``make
+release/power``).
+
+Release 1.3's whole sign-off run passed every check, with setup slack
++0.210 ns and hold slack +0.024 ns in every mode and corner, and DRC, LVS
+and antenna clean (Release 1.3: Repair and Layout Record, section 5). As
+for release 1.2, its mutant draw passes only with the second bench of the
+repair runs, which a run with the release bars does not count.

@@ -77,6 +77,9 @@ release            ECO       +0.170     0          +0.139     --        0      1
 1.2 fixed pins     place     +0.267     0          -0.708     not run   --     142,422    2.93 mm2
 1.2 fixed pins     route     -0.702     -2.650     -0.010     6,338     0      153,759    3.10 mm2
 1.2 fixed pins     ECO       +0.091     0          +0.030     --        0      154,233    3.11 mm2
+1.3                place     +0.248     0          -0.710     not run   --     142,260    2.93 mm2
+1.3                route     -0.036     -0.040     +0.007     6,380     0      154,332    3.10 mm2
+1.3                ECO       +0.059     0          +0.031     --        0      154,797    3.11 mm2
 =================  ========  =========  =========  =========  ========  =====  =========  ==========
 
 The ``1.1`` rows are the functional ECO of release 1.1 on the layout of
@@ -100,6 +103,8 @@ The ``1.2`` rows are new layouts of release 1.2's patched RTL by release
 placer choose, and moved the pins; ``1.2 fixed pins`` puts them where
 release 1.0 has them and is release 1.2. Their ``ECO`` rows give setup at
 the slow corner and hold at the fast one from the flow's final report.
+The ``1.3`` rows are release 1.3, the same flow with release 1.0's pins on
+release 1.3's patched RTL (record ``release_1p3.rst``).
 
 Overflow is the global router's last count of tracks over capacity. The
 placed setup slack is held to a checkpoint of -0.46 ns, 5 % of the 9.26 ns

@@ -90,3 +90,85 @@ every offset, three fractions and fourteen targets from -8.0 to +8.0 find
 the jump's span held, a window placed by the direction of travel misses
 both far blocks, and a block that enters the window lies outside the next
 frame's span for every pair of steps up to 8 samples.
+
+3  Layout run
+=============
+
+``make release-layout`` laid out release 1.3's patched RTL in ``build/r13``
+in 25 minutes at eight threads, with release 1.0's pins from
+``eco/1.2/pins.tcl``. Synthesis gave the fetch predictor 9,741 cells. The
+figures below are the flow's own reports, setup as the worst of func and
+mbist at the slow corner, hold at the fast corner (``ECO``) or the slow
+one (the other stages).
+
+=========  ==========  ==========  ==========  ========  =====  =========
+Stage      WNS (ns)    TNS (ns)    Hold (ns)   Overflow  DRC    Cells
+=========  ==========  ==========  ==========  ========  =====  =========
+place      +0.248      0           -0.710      not run   --     142,260
+route      -0.036      -0.040      +0.007      6,380     0      154,332
+ECO        +0.059      0           +0.031      --        0      154,797
+=========  ==========  ==========  ==========  ========  =====  =========
+
+The routed layout missed setup by 36 ps on the recovery of lane 7's MAC
+output registers from the core reset synchronizer. The global router's
+overflow stands at 6,380 tracks, as with release 1.2's fixed pins (6,338).
+The ECO's rounds, in their own view, are listed below. The fourth found
+nothing to mend.
+
+=====  ==========  ==========  ====================  ====================
+Round  Setup (ns)  Hold (ns)   Pins over slew limit  Pins over load limit
+=====  ==========  ==========  ====================  ====================
+1      -0.951      -0.040      360                   167
+2      -0.037      -0.044      20                    7
+3      +0.059      +0.029      1                     0
+4      +0.059      +0.031      0                     0
+=====  ==========  ==========  ====================  ====================
+
+4  Checks
+=========
+
+The project's own checks ran on this layout with ``make release-...``
+and ``make release/TARGET``, one at a time, and each passed.
+
+=================================  ==================================  =============================================
+Check                              Command                             Result
+=================================  ==================================  =============================================
+Equivalence with the patched RTL   ``make release-equiv``              equivalent, scan held off, 30 s
+Scan, reset from X, memory BIST    ``make release-gate``               pass, 17 chains of up to 1,831 flops
+Five broken gate-level inputs      ``make release-gate-bad``           each rejected
+Power, duty, IR, clocks            ``make release-power``              pass: idle 14.06 %, partial 20.76 %, duty
+                                                                       3.05 %, IR 0.56 % and 0.70 %, own skew
+                                                                       0.290 ns (``doc/power.rst``, section 10)
+Hand-off views                     ``make release-views-check``        pass, SDCs within 2.0 ps
+                                                                       (``runs/views.rst``, section 8)
+Broken view inputs                 ``make release/views-check-bad``    both caught
+MUTED_FRAMES saturation            ``make release-saturation``         proven, the wrapping copy fails
+Request across a control reset     ``make release-payload``            pass, release 1.1's RTL fails
+Held mutant proofs                 ``make release-mutants``            21 of 21 as expected
+=================================  ==================================  =============================================
+
+5  Sign-off
+===========
+
+The whole run of ``signoff/rauma_src-1.3.toml`` at commit ``2ee77ad`` ended
+``SIGNOFF PASS rauma_src-1.3: 30 passed`` in 56 minutes
+(``runs/signoff.rst``, section "Release 1.3";
+``signoff/excerpts/whole_run_1p3.txt``). The table sets its figures beside
+the flow's own report and release 1.2's run.
+
+=============================  ==============  ==============  ==============
+Figure                         Flow's report   Sign-off        Release 1.2
+=============================  ==============  ==============  ==============
+Setup slack, slow corner       +0.059 ns       +0.210 ns       +0.290 ns
+Hold slack, fast corner        +0.031 ns       +0.024 ns       +0.024 ns
+Cells                          154,797         --              154,233
+Port-register skew, clk_core   --              0.262 ns        0.252 ns
+Clock slew, typical corner     --              113 ps          111 ps
+Static IR drop                 --              0.26 %          0.27 %
+Mutants, all modules           --              26 of 30        26 of 30
+=============================  ==============  ==============  ==============
+
+The mutant draw catches 26 of 30 with the second bench and 25 with the
+bench's twelve runs alone, as for release 1.2, and the survivors are the
+same four. No run with ``--release``, where the second bench does not
+count, was made. The hold margin is thin, as in every release.

@@ -47,3 +47,19 @@ rauma_src-1.2,setup_slack_ns,0.290315
 rauma_src-1.2,synth_cells,120496
 rauma_src-1.2,timed_endpoints,277714
 rauma_src-1.2,wire_length_um,1.27067e+07
+rauma_src-1.3,bench_lane_cycles,1536
+rauma_src-1.3,bench_latency_cycles,1698
+rauma_src-1.3,bench_partial_enable_permille,28
+rauma_src-1.3,cell_area_um2,3.11006e+06
+rauma_src-1.3,core_area_um2,9.2375e+06
+rauma_src-1.3,die_area_um2,9.65296e+06
+rauma_src-1.3,excepted_endpoints,120602
+rauma_src-1.3,exceptions,16
+rauma_src-1.3,hold_slack_ns,0.023604
+rauma_src-1.3,max_delays_ns,9.259
+rauma_src-1.3,period_ns,9.259
+rauma_src-1.3,power_mw,66.6587
+rauma_src-1.3,setup_slack_ns,0.210093
+rauma_src-1.3,synth_cells,120509
+rauma_src-1.3,timed_endpoints,277354
+rauma_src-1.3,wire_length_um,1.26285e+07

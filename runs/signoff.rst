@@ -210,3 +210,38 @@ never-reset flops that the running clock clears inside every reset, and the
 inverted clock of track 41's target gate (``runs/mutants.rst``). The run's
 notes are those of release 1.1's run. Its figures stand in ``signoff.csv``
 under ``rauma_src-1.2``, and the record is ``release_1p2.rst``.
+
+Release 1.3
+-----------
+
+The whole run ``signoff run signoff/rauma_src-1.3.toml --record --out
+build/r13/signoff``, at commit ``2ee77ad`` on the layout of ``make
+release-layout``, took 56 minutes and ended::
+
+    SIGNOFF PASS rauma_src-1.3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==================================  ===========================================
+Figure                              Value
+==================================  ===========================================
+Setup slack, worst mode and corner  +0.210 ns (func and mbist, slow)
+Hold slack, worst mode and corner   +0.024 ns (shift, fast)
+Port-register skew, clk_core        0.262 ns (slow), against 0.5 ns
+Clock slew, typical corner          113 ps, against 150 ps
+Static IR drop                      0.26 % (3.17 mV, VDD) at 66.7 mW
+Router and DRC violations           0, 0
+LVS                                 pass, the kit's SRAMs as black boxes
+Electrical limits                   28 of 28 items pass
+Lines, branches covered             98.7 %, 98.4 %
+Mutants caught, all modules         26 of 30, 25 by the bench alone
+Mutants caught, control logic       17 of 20
+Frozen outline, pins and ports      4 of 4 items pass
+==================================  ===========================================
+
+The worst setup path runs from the gatherer's frame counter to an output
+data register, as in release 1.2, and the worst hold path from lane 0's
+sample write data register to its sample cache. The draw and its survivors
+are those of release 1.2: the span offset compare of the fetch predictor,
+two never-reset flops that the running clock clears inside every reset,
+and the inverted clock of track 41's target gate. Its figures stand in
+``signoff.csv`` under ``rauma_src-1.3``, and the record is
+``release_1p3.rst``.

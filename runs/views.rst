@@ -286,3 +286,36 @@ passed. Both broken inputs of ``make release/views-check-bad`` were caught:
 the func SDC without the bound from ``clk_ctrl`` to ``clk_core`` (1.41 ns at
 ``u_core_port.u_req_sync.first_stage``), and the slow view given in place
 of the fast one (input setup of ``fill_tdata`` off by up to 0.81 ns).
+
+8  Release 1.3
+==============
+
+``make release/views`` wrote release 1.3's views into ``build/r13/views``
+and the hand-off SDCs into ``constraints/handoff-1.3``, and ``make
+release/views-check`` passed in 25 minutes. As for release 1.2, the Liberty
+views model the func mode only. Each view was written in a session of its
+own corner. The hand-off SDCs time the layout as the project's constraints
+do at every endpoint, within 2.0 ps. The worst slacks are given below in ns.
+
+=====  ======  ==========  ==========  =========  ==========
+Mode   Corner  Setup       Hold        Endpoints  Largest
+                                                  difference
+=====  ======  ==========  ==========  =========  ==========
+func   slow    +0.0779     +0.0401     92,493     0.0020
+func   fast    +3.2668     +0.0311     92,493     0.0012
+shift  slow    +0.2570     +0.0402     92,490     0.0020
+shift  fast    +4.4898     +0.0311     92,490     0.0012
+mbist  slow    +0.0779     +0.0401     92,490     0.0020
+mbist  fast    +3.2668     +0.0311     92,490     0.0012
+=====  ======  ==========  ==========  =========  ==========
+
+At the ports each view agrees with flat timing at its own corner within
+27 ps (the view pessimistic on the hold of ``fill_tvalid`` at the slow
+corner), but for the recovery bounds of the three reset inputs, which are
+optimistic as in the earlier releases, up to 2.83 ns for ``rst_n`` at the
+slow corner. The clock figures of both corners and the LEF's pin groups
+passed. Both broken inputs of ``make release/views-check-bad`` were caught:
+the func SDC without the bound from ``clk_ctrl`` to ``clk_core`` (1.85 ns at
+``u_core_port.u_req_sync.first_stage``), and the slow view given in place
+of the fast one (995 arcs off by more than 0.02 ns, such as the input
+setup of ``fill_tdata[103]``, by 0.89 ns).

@@ -965,7 +965,8 @@ the outline, pin shapes and ports stay those of releases 1.0 and 1.1.
 
 The repairs are small. The fetch predictor gives each track a flag that its
 window was placed, asks only for tracks that have one, and places the window
-by the rule of section 7.1. The fill port opens one cycle after the core
+by the position's half of the block from -1.0 to +1.0 (section 12.5). The
+fill port opens one cycle after the core
 reset. The register file drops address bits [1:0] on the way to the core and
 copies the request's address and data into registers without reset as the
 request rises. The core port keeps its response registers through a core

@@ -172,3 +172,14 @@ The mutant draw catches 26 of 30 with the second bench and 25 with the
 bench's twelve runs alone, as for release 1.2, and the survivors are the
 same four. No run with ``--release``, where the second bench does not
 count, was made. The hold margin is thin, as in every release.
+
+6  Continuous integration
+=========================
+
+``.ci/run`` ran in a clean clone of commit ``42ff53c`` with an empty build
+folder and an empty HOME, and ended ``26 passed, 0 failed`` after 31
+minutes of steps: 6.4 for the sign-off subset with the mutant draw, 9.8 for
+routing and 8.5 for the ECO. Its flow rebuilt release 1.3's layout byte for
+byte: the final DEF and the ECO's netlist have the same SHA-256 as the
+layout that sign-off judged. The whole sign-off run and ``make
+release/power`` were not repeated in that clone.
